@@ -1,0 +1,32 @@
+// 1R1W 128x64 register file model
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // write with bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read during a write of the same row, and an idle read port, give random data
+  always_ff @(posedge rclk) begin
+    if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {$urandom(), $urandom()};
+    end
+  end
+
+endmodule
