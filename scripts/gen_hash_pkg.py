@@ -30,11 +30,12 @@ def main(path):
     ]
     for name, seed in SEEDS.items():
         source = splitmix64(seed)
-        lines.append(f"  localparam logic [0:{ROWS - 1}][63:0] {name}_ROWS = {{")
+        lines.append(f"  localparam logic [{ROWS - 1}:0][63:0] {name}_ROWS = {{")
         rows = [next(source) for _ in range(ROWS)]
-        for index, row in enumerate(rows):
-            comma = "," if index < ROWS - 1 else ""
-            lines.append(f"    64'h{row:016x}{comma}")
+        # Row 0 is the last, so that ROWS[i] is row i
+        for index in reversed(range(ROWS)):
+            comma = "," if index > 0 else ""
+            lines.append(f"    64'h{rows[index]:016x}{comma}  // row {index}")
         lines.append("  };")
         lines.append("")
     lines.append("endpackage")

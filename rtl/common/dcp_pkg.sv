@@ -42,7 +42,7 @@ package dcp_pkg;
   localparam int ESTIMATE_BITS = 20;
 
   // H3 hash of {column, key}
-  function automatic logic [63:0] hash_h3(input logic [0:TAG_BITS-1][63:0] rows, input logic [TAG_BITS-1:0] tag);
+  function automatic logic [63:0] hash_h3(input logic [TAG_BITS-1:0][63:0] rows, input logic [TAG_BITS-1:0] tag);
     logic [63:0] value;
     value = '0;
     for (int bit_index = 0; bit_index < TAG_BITS; bit_index++) begin

@@ -1,0 +1,214 @@
+Design review
+=============
+
+The specification was reviewed against the requirements by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault shown by a failing case, with the fix that
+the design now takes and the test or run that covers it. Rows R1 to R12 and L1
+to L4 come from the review of the first plan, and rows S1 to S6 from the review
+of the design after those fixes.
+
+A fault is serious when it can hang the tile, lose or corrupt data or miss a
+target, moderate when it gives a wrong result in a corner case or leaves a
+budget that binds, and minor when it changes no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - ``code_ready`` is held low for 30 cycles under full traffic. A slice
+       that checks only the eviction queue keeps issuing, its output FIFO fills,
+       results leaving I3 are lost and the merge waits for them forever.
+     - serious
+     - A key issues only when the output FIFO also has room for it and for
+       every older key in I1 to I3.
+     - Testbench run with ``code_ready`` low for long random stretches under
+       full traffic, every word checked. Assertion that no slice FIFO
+       overflows.
+   * - R2
+     - Uniform keys with ``code_ready`` high. With 4 request entries and 8
+       result entries per slice the tile reaches 5.2 keys per cycle, because
+       those are the only burst storage at the three-wide points.
+     - serious
+     - Request FIFOs of 8 and result queues of 16 entries at the three-wide
+       points in the top. The cycle model then gives 6.58.
+     - Reference model throughput before RTL freeze. Testbench workload run,
+       keys per cycle at 6.0 or more.
+   * - R3
+     - The merge takes up to three results of a slice per cycle but returns one
+       credit. About a quarter of beats lose a credit, and after about 30 beats
+       a slice stops and the tile hangs.
+     - moderate
+     - ``rsp_credit[1:0]`` returns 0 to 3 credits a cycle.
+     - Testbench assertion that each slice's credits and results in flight add
+       up to 16. Testbench workload run.
+   * - R4
+     - ``scan_en`` and ``scan_in`` are registered at the slice boundary like the
+       other ports. In shift mode those registers are chain elements, so the
+       slice's scan enable becomes shifted data and every slice chain fails.
+     - serious
+     - ``scan_en`` reaches the slices through a buffer tree, and ``scan_in``
+       and ``scan_out`` go straight to the slices' chains.
+     - Scan shift simulation through every chain of the routed netlists.
+   * - R5
+     - Software sets the threshold to 6 and the core alone is reset. The core
+       returns to 2 while the register reads 6, and nothing resends it. A
+       fabric reset during a transfer resets the held bus while the core samples
+       it, so the core can take a torn value such as a threshold of 0 or a
+       clear.
+     - serious
+     - Four-phase handshakes that run continuously. Only the request and
+       acknowledge flops are reset, never the held buses. ``key_ready`` stays
+       low after a core reset until a bundle has completed.
+     - Testbench run with each reset alone in mid-traffic, and a fabric reset
+       in each cycle of a configuration transfer, checked against the register
+       values.
+   * - R6
+     - The master writes in the first cycle after ``fabric_rst_n`` rises. The
+       slave's synchronized reset still clears the address phase, the data
+       phase ends OKAY and the write is lost.
+     - serious
+     - Address-phase flops without reset. The data phase waits while the
+       synchronized reset is asserted.
+     - Testbench run with a write and a read in the first cycle after each
+       reset ends.
+   * - R7
+     - A clear arrives with about 14 keys past ``key_ready``. Keys in I3 compete
+       with the zeroing writes for the 1R1W write ports, so rows keep old
+       counts, or the sums and zero counts disagree with the banks until the
+       next clear.
+     - moderate
+     - The pipeline drains before zeroing, and each column's sum and zero count
+       are set in the same cycle. S1 extends the drain to the whole tile.
+     - Testbench run clear in mid-traffic, filter decisions and estimates
+       checked against the model.
+   * - R8
+     - A read of an unmapped address is followed by a pipelined write to
+       ``CONTROL``. A one-cycle ERROR lets the slave take the write's address
+       phase before the master can cancel it, so the clear runs.
+     - moderate
+     - Two-cycle ERROR response. OKAY transfers keep zero wait states.
+     - Testbench run with an unmapped access followed by a pipelined write.
+   * - R9
+     - The cut through the spine beside its centre needs 1,720 to 2,030 wires
+       (pass-through bus, three-wide request and result buses to four slices,
+       control) against about 1,150 usable horizontal tracks in a 30 um spine.
+     - serious
+     - Request FIFOs and result queues at the centre, so the spine carries one
+       registered request and one result per slice, about 1,170 wires. Spine
+       of 35 to 50 um, with the slices shaped to keep 2:1.
+     - Global route of the tile with its congestion map, recorded before RTL
+       freeze.
+   * - R10
+     - Eight uniform keys in a beat put four on one slice in 8% of beats and
+       five or more in 1%, so the worst latency over 1,000 beats is 15 cycles
+       or more.
+     - serious
+     - The specification defines a beat without contention (no slice gets two
+       of its keys, every queue on the path empty). Queues and FIFOs are
+       bypassed when empty. Contention latency is a separate figure.
+     - Testbench latency run, latency without contention at 14 cycles or
+       less, with the contention figure beside it.
+   * - R11
+     - The top's listed structures need at least 23,000 cells and 27,000 to
+       30,000 in practice, against the 18,000 planned. The sizing parameter
+       acts only on the slice.
+     - serious
+     - The planned top size is corrected after the first synthesis, with no
+       function cut and no padding. Ignored flag bits and constant zeros are
+       not stored.
+     - First synthesis of the tile, cell counts recorded in the run table and
+       the specification.
+   * - R12
+     - The pass-through output and the code link seem to leave no room for
+       300 to 450 ps of clock insertion delay. Port budgets count from the mean
+       arrival at the port registers, so insertion does not spend them, but the
+       skew window at the port registers binds.
+     - moderate
+     - Pass-through stages against the west and east pins, and every port
+       register held within the skew window of its mean.
+     - Sign-off timing of the routed tile, clocks and port skew.
+   * - L1
+     - Both macros have only a typical timing view, so their SS and FF figures
+       are estimates, and their 50 ps input hold fails without buffers.
+     - minor
+     - Macro figures marked as estimates and derated by 10% at sign-off. Hold
+       buffers on every macro input, allowed for in the slice's cell count.
+     - Sign-off timing of the routed slice at the slow and fast corners.
+   * - L2
+     - The table is marked full near 250 to 350 entries a slice, long before a
+       column uses 512 codes, so random keys never reach code exhaustion.
+     - minor
+     - The testbench chooses keys from the hash that fill both ways.
+     - Testbench run code exhaustion.
+   * - L3
+     - An eviction step needs its single-port bank for a cycle that no lookup
+       uses, and under full load finds it free about 60% of the time.
+     - minor
+     - None. Lookups keep priority and the wait delays only inserts, which the
+       queue absorbs across its depth range.
+     - Testbench workload run, keys per cycle.
+   * - L4
+     - Macros on the slice edge opposite the spine would need R90 to face the
+       logic.
+     - minor
+     - The SRAMs stand in columns along the side edges, unrotated or
+       mirrored.
+     - Floorplan check of macro orientation and pin sides.
+   * - S1
+     - A software clear reaches each slice when that slice is idle, which splits
+       the accepted stream at a different beat in each slice. The merge then
+       waits for results that never come, and the tile hangs.
+     - serious
+     - ``key_ready`` falls first, and the whole tile drains before the slices
+       get ``cfg_clear``, all in the same cycle.
+     - Testbench run clear in mid-traffic with a stalled slice.
+   * - S2
+     - A configuration bundle that is copied continuously cannot carry a
+       command that must act once, such as a clear or the return of a column to
+       dictionary mode. The command is missed or repeated.
+     - serious
+     - Each command is a request held until the core acknowledges it, and is
+       acted on once. Ordinary bundles never overwrite the automatic plain
+       state.
+     - Testbench run column switch and return.
+   * - S3
+     - H3 is linear, so sequential keys make the distinct-count estimate wrong
+       by about two times, and a column switches at the wrong count.
+     - moderate
+     - A nonlinear mix of two rounds before the sketch index and rank, as given
+       in the interface description.
+     - Testbench run estimate, on sequential and strided keys.
+   * - S4
+     - Pass-through beats are lost during a core reset and just after it.
+     - serious
+     - Both pass-through stages have no reset and keep running.
+     - Testbench run with continuous pass-through traffic across a core reset.
+   * - S5
+     - No minimum reset length was given, and a short reset can tear a bundle.
+     - serious
+     - Minimum low times of 16 core cycles and 8 fabric cycles, derived in the
+       specification. After its reset each side waits for the handshake to come
+       to rest.
+     - Testbench run resets at those lengths, in every handshake phase.
+   * - S6
+     - The AHB address capture has no reset, so after power-up a random state
+       can perform a write that no master sent.
+     - serious
+     - The captured-valid flag is cleared by the synchronized reset unless a
+       phase is being captured in that cycle, and no register is written while
+       the synchronized reset is asserted. An asynchronous clear was not taken,
+       because the scan flops have none.
+     - Testbench run from a random start state.
+
+These cases were worked through and gave no failing case: repeats of one key in
+successive beats, one key in several lanes of a beat, an entry that moves
+between ways while it is looked up, and the filter and sketch forwarding
+through the pipeline.

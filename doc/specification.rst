@@ -1,0 +1,911 @@
+Isaacite-DCP specification
+==========================
+
+Isaacite-DCP dictionary-encodes the key stream of one LPDDR5X-8533 channel. It
+is built on ASAP7 for a 1.067 GHz core clock (0.937 ns) as a top level,
+``dcp_tile``, that places one hardened partition, ``dcp_slice``, eight times.
+The tile has about 210,000 cells and 72 SRAM macros.
+
+The scan engine sends a 512-bit beat of eight 64-bit key words per cycle. The
+tile routes each key by its hash to one of the eight slices, and each slice owns
+one eighth of the hash space. A slice counts the key in a counting Bloom
+filter, adds it to a HyperLogLog sketch of its column and, once the key has been
+seen often enough, looks it up in a two-way cuckoo table. A key that is held
+returns its 12-bit code, a new key takes the next code of its column, and every
+other key is returned plain. The top merges the results back into input order
+and sends them to the column writer, eight words a beat. A column statistics
+unit adds up the slices' distinct-count estimates and switches a column to plain
+encoding when it has too many distinct keys to be worth a dictionary. Software
+reaches the tile over AHB-Lite on the fabric clock.
+
+The ports, word formats, registers and the outcome of requests that meet are
+given in the interface description. This document gives the structure behind
+them, its timing, floorplan, power and clocking, and the figures that the
+testbench and the layout are held to.
+
+Data flow
+---------
+
+A key beat passes these stages:
+
+#. The key input register at the centre of the spine takes the beat.
+#. The distributor computes H1 for the eight lanes and writes each key into the
+   request FIFO of its slice, up to three keys per slice per cycle, and records
+   the beat's lane-to-slice map in the route FIFO.
+#. Each request FIFO sends one key per cycle over the spine to its slice, on
+   credits for the slice's input queue.
+#. The slice pipeline (I0 to I4) decides the kind and code and sends the
+   result word back over the spine on credits for its result queue.
+#. The merge reads up to three results per slice per cycle, rebuilds the head
+   beat in lane order from the route record and sends it through the code output
+   skid register.
+
+The 513-bit pass-through bus (``pt_in_valid`` and ``pt_in_data``) is unrelated
+to the keys. It crosses the tile from west to east through two register stages.
+
+Levels and units
+----------------
+
+The storage column counts the flops that the parameters in ``dcp_pkg`` fix. The
+figures are planned, and no synthesis has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 46 12 12
+
+   * - level
+     - unit
+     - contents
+     - storage (flops)
+     - planned cells
+   * - ``dcp_tile``
+     - distributor
+     - Key input register with skid entry, slice-select hash for eight lanes,
+       eight request FIFOs (8 entries of 52 bits, three writes a cycle), route
+       FIFO (32 beats of 32 bits)
+     - 3,328 request, 1,024 route
+     -
+   * -
+     - merge
+     - Eight result queues (16 entries of 59 bits, three reads a cycle),
+       in-order beat assembly, two-entry code output skid register
+     - 7,552 result
+     -
+   * -
+     - column statistics
+     - Per-slice estimate, sum over slices, limit compare and mode per column
+     -
+     -
+   * -
+     - registers
+     - AHB-Lite slave on ``fabric_clk``, configuration and status handshakes,
+       counters
+     -
+     -
+   * -
+     - pass-through
+     - Two register stages of 513 bits
+     - 1,026
+     -
+   * -
+     - spine stages
+     - One flop stage in front of each slice for every slice port
+     -
+     -
+   * -
+     - total
+     -
+     -
+     - 18,000, corrected after the first synthesis
+   * - ``dcp_slice`` (x8)
+     - hash
+     - H1 and H2 of the incoming key, H2 of the key being evicted, sketch mix
+     -
+     -
+   * -
+     - filter
+     - Four 1R1W 128x64 banks of 16 four-bit counters a word, one probe per
+       bank, forwarding
+     -
+     -
+   * -
+     - sketch
+     - One 1R1W 128x64 (16 columns of 64 eight-bit registers), sum and zero
+       count per column
+     - 480 sums and counts
+     -
+   * -
+     - cuckoo table
+     - Two ways of 256 entries on four 128x64 single-ports, valid bits in flops
+     - 512 valid
+     -
+   * -
+     - eviction queue and stash
+     - ``EVICT_QUEUE_DEPTH`` entries of 68 bits and 8 stash entries of 61 bits,
+       all compared on every lookup
+     - 1,088 queue (depth 16), 488 stash
+     -
+   * -
+     - queues and codes
+     - Input queue (6 entries), output FIFO (6 entries), code counter per column
+     - 666 queues, 160 counters
+     -
+   * -
+     - total
+     -
+     -
+     - 24,000
+
+The requirements give the top as about 18,000 cells. The structures listed
+above need more. The design review puts them at 23,000 to 30,000 cells, and the
+request FIFOs, result queues and pass-through stages alone hold about 11,900
+flops. The first synthesis of the tile sets the figure, and this table is
+corrected then. No function is cut and no logic is added to meet a planned
+size. Ignored flag bits and constant zero fields are never stored.
+
+``EVICT_QUEUE_DEPTH`` is the slice's sizing parameter. It is 16 as planned and
+may lie between 8 and 24. After the first synthesis of the slice it is set to
+the value in that range that brings the slice nearest 24,000 cells. Throughput
+holds across the range, and the depth changes only the insert stall rate. If
+the slice is still far from 24,000 cells, the planned size is corrected here.
+
+Hashing
+-------
+
+Each key is hashed as the 52-bit tag ``{column, key}``. Two H3 hashes, H1 and
+H2, are computed from it, and the sketch uses a nonlinear mix of H2. The rows, the
+mix and the bit fields are given in the interface description, and the package
+``dcp_hash_pkg`` holds the rows. H1 selects the slice and the four filter
+probes. H2 gives the two cuckoo indices. The mix gives the sketch register and
+the rank.
+
+The slice field ``H1[63:61]`` is independent of every index used inside a
+slice, so a slice's keys still spread evenly over its own banks. The mix is
+needed because H3 is linear. Without it, sequential keys spread too evenly over
+the sketch registers and ranks, and the estimate is wrong by about two times.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - I0
+     - Input port register and input queue (6 entries, fed on credits from the
+       top, bypassed when empty). Issue check.
+   * - I1
+     - H1, H2 and the sketch mix. Read addresses for the four filter banks, the
+       sketch and one bank of each cuckoo way.
+   * - I2
+     - SRAM data. Bank select of each way. Compare of the tag against both
+       ways, every eviction queue and stash entry and the key in I3. Filter
+       counters with forwarding, increment and threshold. Sketch maximum with
+       forwarding.
+   * - I3
+     - Decision (found, assigned or plain) in the order that the interface
+       description gives. Next code and push into the eviction queue on an
+       assignment. Filter and sketch write-back registers.
+   * - I4
+     - Output FIFO (6 entries, bypassed when empty), whose head is the
+       ``rsp_word`` port register. Sends on credits from the top.
+
+Issue rule
+~~~~~~~~~~
+
+A key leaves I0 only when both of these hold:
+
+* the eviction queue has a free entry for it and for every older key in I1 to
+  I3, or the table is marked full;
+* the output FIFO has room for it and for every older key in I1 to I3.
+
+Nothing stalls after the SRAM read. A long stop on ``code_ready`` therefore
+backs up into I0, the request FIFOs and ``key_ready``, and no result is lost.
+Checking the eviction queue alone is not enough, because a stalled output
+would overflow the output FIFO with results from I3.
+
+Filter and sketch forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A filter bank or the sketch is written two edges after it is read (read
+address at I1, data at I2, write from the I3 register). I2 therefore forwards
+from both writes in flight, the younger first, whenever their row matches.
+Read during write on a 1R1W macro is undefined in the models and is never
+relied on. The forwarding loop (compare, select, increment, threshold) is one
+of the tight paths of the slice.
+
+Cuckoo read
+~~~~~~~~~~~
+
+The cuckoo read is one cycle, because the next eviction step depends on it. The
+SRAM access, the bank select and all the compares land in I2. The queue and
+stash compares start from flops at the edge, so only the two way compares wait
+for the SRAM. The I2 budget at the slow corner is an estimate, because it rests
+on the typical-only SRAM view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 937
+   * - setup uncertainty
+     - -28
+   * - SRAM clock to data, 218 ps with the 10% derate
+     - -240
+   * - left for bank select, 52-bit compare, hit select and I3 setup
+     - 669
+
+Eviction
+~~~~~~~~
+
+The eviction queue holds new entries and entries being moved. Its head carries
+a target way and a kick count. When the target slot is empty (its valid flop is
+clear), the head is written and popped. Otherwise the slot is read, and in the
+cycle that the head is written, the old occupant replaces the head with the
+other way as its target. An entry is always in the table, the queue or the
+stash, which is why every lookup compares all three.
+
+Lookups have priority on the single-port banks. An eviction step uses a bank
+only in a cycle when no lookup needs it. Under full load it finds the bank free
+about 60% of the time, and this sets the insert stall rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - rule
+   * - head reaches 32 kicks (``MAX_KICKS``)
+     - The head moves to the stash.
+   * - stash full (8 entries)
+     - The head stays in the queue, the table is marked full and eviction
+       stops. Later misses are returned plain. Entries in the table, queue and
+       stash are still found.
+   * - table marked full
+     - Expected near half load, about 250 to 350 entries a slice on random keys,
+       because each bucket holds one entry.
+   * - code exhaustion
+     - Local codes of a column in a slice run from 0 to 511. The 513th new key of
+       one column in one slice is returned plain. Random keys mark the table full
+       first, so the testbench reaches this limit with keys chosen from the hash
+       to fill both ways.
+
+Distributor and merge
+---------------------
+
+The distributor takes a beat when its skid register has room. It writes up to
+three keys per slice per cycle into the slice's request FIFO, in lane order,
+and needs more cycles for a beat that sends more than three keys to one slice.
+Each request FIFO feeds its slice at one key per cycle, on one credit per entry
+of the slice's 6-entry input queue. ``req_credit`` returns one credit per
+dequeue.
+
+The merge keeps a 16-entry result queue per slice and reads up to three entries
+of one queue per cycle. The slice holds one credit per result queue entry, and
+``rsp_credit[1:0]`` returns 0 to 3 a cycle. Results of one slice are in order,
+so the route record is enough to rebuild the beat. The beat leaves through a
+two-entry skid register, so ``code_ready`` is read by flops only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - entries
+     - ports
+   * - request FIFO, per slice
+     - 8
+     - 3 writes, 1 read a cycle
+   * - slice input queue
+     - 6
+     - credit loop of about 6 cycles
+   * - slice output FIFO
+     - 6
+     -
+   * - result queue, per slice
+     - 16
+     - 1 write, 3 reads a cycle
+   * - route FIFO
+     - 32 beats
+     -
+
+A cycle model of this structure on uniformly hashed keys, with ``code_ready``
+high and before insert stalls, gives 6.58 keys per cycle. The requirement is
+6.0. With 4 request entries and 8 result entries the same model gives 5.2, so
+the burst storage is placed at the three-wide points. The testbench's reference
+model checks this figure before the RTL is frozen, and the testbench's workload
+run measures it on the RTL (``FIGURE keys_per_cycle``).
+
+Latency
+-------
+
+Latency is counted in ``core_clk`` cycles from the edge at which a key beat is
+taken on the key link to the first edge at which its result beat is valid on the
+code link. The limit is 14 cycles without contention.
+
+A beat is without contention when no slice receives more than one key of it and
+every queue on its path is empty (skid registers, request FIFOs, input queues,
+output FIFOs, result queues and the route FIFO holding no older beat), with
+``code_ready`` high. Each key then passes every bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - key input register
+     - 1
+   * - distributor
+     - 1
+   * - spine to slice
+     - 1
+   * - slice I0 to I4
+     - 5
+   * - spine to top
+     - 1
+   * - result queue
+     - 1
+   * - merge and code output register
+     - 1
+   * - total, against 14
+     - 11
+
+A beat that sends L keys to one slice takes L - 1 cycles more. That is
+contention, and the testbench reports it as a separate figure beside
+``FIGURE key_to_code_cycles``, which is the largest latency over a run without
+contention.
+
+Column statistics and commands
+------------------------------
+
+Each slice keeps, per column, the sum of ``2^-M`` over its 64 sketch registers
+and the count of zero registers, and updates them when a register grows. The
+``stat_*`` port steps through the 16 columns, one a cycle. The statistics unit
+computes each slice's estimate, adds the eight and switches the column to plain
+when the sum is above ``LIMIT``. The formulas and the refresh bound are given in
+the interface description. The switch reaches the slices on ``cfg_plain`` and
+takes effect at I3, and each word's kind shows what was applied.
+
+Configuration crosses from ``fabric_clk`` to ``core_clk``, and status crosses
+back, by four-phase request and acknowledge handshakes that run continuously on
+held buses. Only the request and acknowledge flops are reset, never the held
+buses, so a reset of one side cannot tear a bundle that the other side is
+taking. Each of the four phases passes a synchronizer and a register, at most
+four cycles of the receiving clock, so a round trip takes at most 8 core and 8
+fabric cycles (about 27.5 ns). A register write therefore reaches the core
+within two round trips, about 55 ns, against the bound of 200 ns.
+
+A continuously copied bundle cannot carry a command that must act once. The
+clear and the return of a column to dictionary mode (a 1 written to
+``AUTO_PLAIN``) are therefore requests that are held in the bundle until the
+core acknowledges them, and the core acts on each once. An ordinary bundle never
+overwrites the automatic plain state of a column. Note that a returned column
+keeps its estimate, so unless ``LIMIT`` is raised or the tile is cleared, the
+column is switched to plain again by the next refresh.
+
+Clear and resets
+----------------
+
+Software clear
+~~~~~~~~~~~~~~
+
+A clear stops the key link first and drains the whole tile, and only then sends
+``cfg_clear`` to the slices:
+
+#. The top lowers ``key_ready`` and keeps it low.
+#. Every beat already taken runs to the code link with the old tables.
+#. With no request in any slice, the top sends ``cfg_clear`` to all slices in
+   the same cycle.
+#. Each slice zeroes its filter and sketch banks (128 cycles), clears the
+   valid flops, eviction queue, stash and code counters, and sets every
+   column's sum to 64 and zero count to 64 in one cycle.
+#. When every slice raises ``stat_ready``, the top reopens the key link.
+
+Clearing each slice as soon as it is idle would split the accepted stream at a
+different beat in each slice, and the merge would then wait forever for a
+result. Draining first avoids this. Zeroing after the drain also keeps keys in
+I3 from fighting the zeroing writes for the 1R1W write ports.
+
+Resets
+~~~~~~
+
+Both resets are active-low asynchronous inputs. Each is synchronized in its own
+domain and used synchronously, so every register is a plain flop that scan can
+replace. What each reset does at the ports, and its minimum low time, are given
+in the interface description. Inside the tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect inside the tile
+   * - ``core_rst_n``
+     - All core state is reset except the pass-through stages, which have no
+       reset and keep running, and the held configuration and status buses.
+       After release the core waits for the configuration handshake to come to
+       rest, the slices zero their banks as after a clear, and the key link
+       opens once a configuration bundle has completed.
+   * - ``fabric_rst_n``
+     - The registers return to their reset values, and the slave's captured
+       valid flag is cleared. No register is written while the synchronized
+       reset is asserted. After release the fabric side waits for the handshakes
+       to come to rest before it starts a bundle. The core keeps its tables and
+       takes the reset values with the next bundle.
+
+The AHB address phase is captured in flops without reset. Its captured valid
+flag is cleared by the synchronized reset except in a cycle in which a phase is
+being captured. A random state at power-up therefore never performs a write,
+and a transfer in the first cycle after release is completed. An asynchronous
+clear is not used for this, because the scan flops have none.
+
+The minimum low time of a reset covers a handshake that the other side is
+completing when the reset falls. The other side must see the reset request or
+acknowledge flop fall through its synchronizer, finish its capture, and send its
+own flop back through the synchronizer of the reset side. Each synchronizer
+takes two cycles of its clock, plus up to one more because the clocks are
+asynchronous. The synchronized reset is as long as the reset at the pin to
+within one cycle of its clock, and that cycle is counted as lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``core_rst_n`` low
+     - ``fabric_rst_n`` low
+   * - other side's synchronizer, 2 cycles (+1)
+     - 5.0 ns (7.5 ns)
+     - 1.87 ns (2.81 ns)
+   * - other side's capture, 1 cycle
+     - 2.5 ns
+     - 0.94 ns
+   * - return synchronizer, 2 cycles (+1)
+     - 1.87 ns (2.81 ns)
+     - 5.0 ns (7.5 ns)
+   * - total, nominal (worst)
+     - 9.4 ns (12.8 ns)
+     - 7.8 ns (11.2 ns)
+   * - worst, with one cycle lost in the reset's synchronizer
+     - 13.7 ns
+     - 13.7 ns
+   * - minimum low time
+     - 16 core cycles, 15.0 ns
+     - 8 fabric cycles, 20.0 ns
+
+The worst case needs 15 core cycles or 6 fabric cycles. A core reset of 16
+cycles therefore outlasts a fabric capture in progress and the return of its
+acknowledge, with 1.2 ns to spare, and a fabric reset of 8 cycles leaves 6.3 ns.
+Both sides still wait after release until the handshake is at rest, so a reset
+at the minimum length tears no bundle in any phase.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - limit
+     - what happens
+   * - request FIFO full
+     - The distributor holds the beat and finishes it in later cycles. When the
+       skid register is full, ``key_ready`` falls.
+   * - route FIFO full (32 beats)
+     - The distributor takes no beat.
+   * - slice input queue full
+     - The top has no credit and holds the key in the request FIFO.
+   * - eviction queue cannot take the keys in flight
+     - I0 stops issuing (insert stall) until the queue drains.
+   * - output FIFO, result queue or ``code_ready``
+     - I0 stops issuing by the issue rule. Nothing after the SRAM read stalls
+       and no result is lost.
+   * - 32 kicks, stash full, table full, code exhaustion
+     - As given under *Eviction*. A full table is shown in
+       ``STATUS.TABLE_FULL`` and lasts until a clear or a core reset.
+   * - filter counter at 15
+     - Saturates.
+   * - clear while ``code_ready`` is low
+     - The drain waits, and the clear does not finish until the code link
+       moves.
+   * - column switched to plain
+     - Applied at I3. Keys already past I3 keep their kind. The column's
+       entries stay in the tables and are found again after it returns to
+       dictionary mode.
+   * - column returned to dictionary mode
+     - Acted on once. The estimate is kept (see *Column statistics and
+       commands*).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - type
+     - use
+     - per slice
+     - size (um)
+     - power budget
+   * - ``fakeregfile_128x64``
+     - 1R1W
+     - filter banks 0 to 3, sketch
+     - 5
+     - 8.36 x 33.6
+     - 3.0 mW
+   * - ``fakeram7_128x64``
+     - single-port
+     - cuckoo way 0 banks 0 and 1, way 1 banks 0 and 1
+     - 4
+     - 16.72 x 21.6
+     - 2.0 mW
+
+That is nine macros a slice and 72 in the tile. Both ports of each 1R1W run on
+``core_clk``. The macros are instantiated only through the wrappers
+``dcp_sram_rf`` and ``dcp_sram_sp``, and the project supplies its own
+simulation models, in which read during write and an idle read port give
+random data.
+
+The withdrawn ``fakeram_256x64`` is not used. The flow's setup script removes it
+from the run-time copy of the platform, and a project check fails if any
+netlist, DEF, LEF list or GDS names it.
+
+Both macros have only a typical timing view (0.7 V, 25 C). Their SS and FF
+figures are therefore estimates, and sign-off derates them by 10%. Every timing
+figure in this document that involves a macro is an estimate for this reason.
+The macros need 50 ps of input hold at every corner, so every macro input
+needs hold buffers. A slice has about 690 such inputs (80 on each 1R1W, 73 on
+each single-port, with clocks and the tied write masks left out), and the slice
+cell count allows for them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.937 ns
+     - 10 ns
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - 10 ns, asynchronous
+
+In ``func`` mode ``scan_en`` is held at 0. In ``shift`` mode ``scan_en`` is
+free and both clocks run at 10 ns. Uncertainty is 28 ps for setup and 8 ps for
+hold in both modes, and on-chip variation is 5%. Setup is signed off at SS
+(0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C).
+
+The two clocks are asynchronous. Every path between them is a handshake
+request, acknowledge or held bus, and is constrained by a maximum delay of one
+core period (0.937 ns) with clock latency ignored and its hold check removed.
+The bound keeps a held bus settled before the synchronized request that
+qualifies it can be seen.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are the delay outside the tile, each way, and count from the mean
+clock arrival at the port registers. Every port register must lie within the
+sign-off skew window of that mean, so the insertion delay of the tree does not
+spend the budget but the skew at port registers does. The timing views assume
+a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - left inside, after uncertainty
+   * - key link
+     - ``core_clk``
+     - 375 ps
+     - 534 ps
+   * - code link
+     - ``core_clk``
+     - 420 ps
+     - 489 ps
+   * - pass-through in and out
+     - ``core_clk``
+     - 515 ps
+     - 394 ps
+   * - AHB-Lite
+     - ``fabric_clk``
+     - 1.0 ns
+     - 1,472 ps
+   * - other ports
+     - ``core_clk``
+     - 375 ps
+     - 534 ps
+   * - every port in ``shift``
+     -
+     - 2.0 ns
+     - 7,972 ps
+
+Test
+----
+
+Every flop is scanned. Each chain holds flops of one clock only, and no chain
+ends on the first stage of a synchronizer. The chains are listed in the
+interface description: four in each slice, seven on ``core_clk`` in the top and
+one on ``fabric_clk``.
+
+``scan_en`` reaches the slices through a buffer tree. ``scan_in`` and
+``scan_out`` are wired straight to the slices' chains. No register may stand on
+these paths, because in shift mode it would become a chain element, and the
+slice would then see shifted data as its scan enable.
+
+Clock gates are ICG cells behind the ``dcp_clock_gate`` wrapper, with SE on
+``scan_en``, so every gated flop shifts. Synchronizers stand behind the
+``dcp_sync`` wrapper.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+Utilization counts cells and macros over the core and is 52% in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - cells, 24,000 planned (estimate)
+     - 3,000
+   * - five 1R1W, 5 x 8.36 x 33.6
+     - 1,405
+   * - four single-ports, 4 x 16.72 x 21.6
+     - 1,445
+   * - cells and macros
+     - 5,849
+   * - slice core at 52%
+     - 11,250
+
+For a 2:1 tile the slices are wider than tall. With two rows of four slices,
+8 um channels and a 50 um spine, a 2:1 core needs the slice width w and height h
+to satisfy 4w + 24 = 2(2h + 50), that is w = h + 19. With w times h at
+11,250 um2 this gives a slice of about 116 x 97 um.
+
+The slice's pins are on its spine edge, its north edge as it is drawn. The
+south row is placed unrotated and the north row is mirrored about the x axis,
+so every slice has its pins facing the spine.
+
+The SRAMs stand in columns along the west and east edges, with the outer
+column flush with the slice's core edge. Each macro has its signal pins on M4 along one long side, and is placed
+unrotated or mirrored about the y axis so that this side faces the logic. A
+97 um slice holds two 1R1W macros in a column (67.2 um) but not three
+(100.8 um), so the five 1R1W macros take three columns on the west edge:
+
+* filter banks 0 and 1 in the outer column, flush with the edge;
+* filter banks 2 and 3 in the second column;
+* the sketch in the third column, nearest the logic.
+
+The 1R1W macros are mirrored so that their pins face east, with a pin-access
+channel between neighbouring columns. The channel wiring turns into the logic
+through the 15 um left at each end of the columns. The channels start at 10 um
+and are fixed by the slice's first global route. The four cuckoo banks (86.4 um)
+stand in one column on the east edge, unrotated, with their pins facing west,
+so they are nearest the compare logic. The west columns take about 45 um of the
+slice's width and the cuckoo column 16.72 um, which leaves about 54 um for the
+logic. Macros are kept off the far edge, where they would need R90.
+
+Tile
+~~~~
+
+The slices stand in two rows of four with 8 um channels (12 um at most) and a
+spine between the rows. The spine carries, across the cut beside its centre,
+the pass-through bus and one registered request and one result per slice for
+the four slices on that side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires across the cut beside the centre
+     - count
+   * - pass-through middle hop
+     - 513
+   * - per slice: request 54, result 67, statistics 36, clear 1
+     - 4 x 158
+   * - common threshold and plain columns, fanned out to the slices' stages
+     - 20
+   * - total
+     - about 1,170
+
+The horizontal layers M2, M4 and M6 give about 64 tracks per um, and about 60%
+of them are usable. A 30 um spine has about 1,150 usable tracks, which leaves
+no room. A 50 um spine has about 1,920, so the cut uses about 61% of it and
+leaves room for the centre's own wiring. The spine is planned between 35 and
+50 um and set from the tile's global route. The request FIFOs and result queues
+sit at the centre so that the spine carries only one request and one result per
+slice. With the three-wide buses in the spine the cut would need 1,720 to 2,030
+wires.
+
+The floorplan script snaps each size to the placement grid (0.054 um sites and
+0.27 um rows), and the die adds a margin of 24 sites and 4 rows to the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (um)
+     - derived
+     - on the grid
+   * - slice
+     - 116 x 97
+     - 116.64 x 97.2
+   * - channel
+     - 8
+     - 8.208
+   * - spine
+     - 50
+     - 49.95
+   * - core, 4 slices and 3 channels by 2 slices and the spine
+     - 488 x 244
+     - 491.18 x 244.35
+   * - die, with 1.296 and 1.08 margins
+     -
+     - 493.78 x 246.51
+
+The outline is fixed at RTL freeze from the measured slice area and the
+spine's global route, and this table is corrected then.
+
+Placement in the spine follows the data flow. Each slice's flop stage sits in
+front of it. The key input register, hash, request FIFOs, route FIFO, result
+queues and merge sit at the centre, under the key and code pins, and their
+wires cross the north row on M7 and M6. Pass-through stage 1 sits against the
+west pins and stage 2 against the east pins, and the middle hop between them has
+a whole cycle. The AHB slave and its crossings sit at the centre of the spine,
+and their wires cross the south row.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - placement
+   * - ``key_*``, ``code_*`` (1,028)
+     - north
+     - Centred, on M7 at every second track (about 130 um), because only M6 and
+       M7 may cross the north row.
+   * - ``pt_in_*`` (513)
+     - west
+     - Within the spine's height, on M4 and M6.
+   * - ``pt_out_*`` (513)
+     - east
+     - Within the spine's height, on M4 and M6.
+   * - ``ahb_*``, clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - On M7, centred.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - power
+   * - ``dcp_slice``
+     - M1 to M5
+     - rails on M1 and M2, straps and pins on M5
+   * - ``dcp_tile``
+     - M1 to M7, over the slices M6 and M7 only
+     - M8 and M9, joined to the slices' M5 straps
+
+Power plan
+----------
+
+The supply nets are VDD and VSS. The slice has rails on M1 and M2 and vertical
+straps on M5, which are its power pins. The macros' M4 power pins join the M5
+straps. The top has its own rails and M5 straps in the spine and channels,
+horizontal straps on M8 and vertical straps on M9 over the whole tile. M8
+reaches the slices' M5 straps through via stacks on M6 and M7.
+
+The tile is fed from a regular array of power and ground bumps on a 50 um
+pitch over the whole tile, on M9. Positions are from the lower-left corner of
+the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - columns
+     - x = 22 + 50i um, i from 0 to 9
+   * - rows
+     - y = 23.5 + 50j um, j from 0 to 4
+   * - net
+     - VDD in the even columns, VSS in the odd columns
+   * - count
+     - 25 VDD and 25 VSS
+
+The array is centred on the die to within 0.3 um. VDD and VSS alternate column by column
+because M9 runs vertically, and each bump column sits on an M9 strap of its
+own net. The sign-off configuration of the tile lists these 50 positions as
+the sources of the two nets. The slice is fed over its M5 pins.
+
+The requirement is a static drop of at most 3% of the supply on each rail.
+The drops of the two levels add, so the budget is divided between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+   * - ``dcp_slice``
+     - 1.0%
+     - 7 mV
+   * - ``dcp_tile``
+     - 2.0%
+     - 14 mV
+   * - total
+     - 3.0%
+     - 21 mV
+
+Macro power is budgeted at 2.0 mW per single-port and 3.0 mW per 1R1W, which is
+23 mW a slice and 184 mW for the tile, or about 7.4 mW per VDD bump. The logic's
+share comes from the testbench's workload activity on the final netlist.
+
+Clock plan
+----------
+
+Each clock has one tree. The SRAM clock pins are on the core_clk register tree,
+not on a tree of their own. In the slice the tree is built with M5 wire
+parasitics as its wire setting. The top's tree is balanced to the slices'
+clock-pin latency taken from their timing views, so top and slice registers
+see the same arrival. ``fabric_clk`` has a small tree for the AHB slave and its
+crossings at the centre of the spine.
+
+The tree must hold every port register within the skew window that sign-off
+timing states for ASAP7 (5% of the period, 47 ps, or 30 ps). The tree is built
+to the tighter 30 ps, at every corner. Clock-pin slew at the typical corner must
+stay within 60 ps, the sign-off limit for ASAP7, and the tree is built to meet
+it at the slow corner.
+
+SLVT cells may make up at most 35% of the cells at each level. LVT is
+unrestricted.
+
+Figures to come
+---------------
+
+No figure in this document is measured yet. These come from later runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run that gives it
+   * - top cell count, corrected top size
+     - first synthesis of the tile
+   * - slice cell count, ``EVICT_QUEUE_DEPTH``
+     - first synthesis of the slice
+   * - keys per cycle
+     - testbench workload run on RTL
+   * - latency without contention, contention latency
+     - testbench latency run
+   * - spine height, congestion
+     - global route of the tile
+   * - pin-access channel width
+     - global route of the slice
+   * - outline
+     - RTL freeze, from the measured slice area and the tile's global route
+   * - timing, port skew, clock slew, hold buffers
+     - sign-off of the routed slice and tile (macro figures are estimates)
+   * - power and static IR drop
+     - sign-off of the routed tile with the workload activity
