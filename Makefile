@@ -1,0 +1,154 @@
+# Isaacite-DCP build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES := 4
+export NUM_CORES
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+STAGE := flow/scripts/run_stage.sh
+
+.PHONY: all setup slice-synth slice-floorplan slice-place slice-equiv \
+        check-withdrawn check-floorplan early-slice ci ci-bench
+
+all: slice-place
+
+# Platform copy without the withdrawn memory
+PLATFORM_COPY := $(BUILD)/platform/asap7
+
+setup:
+	@$(STAGE) platform $(BUILD)/stamps \
+	  "flow/scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7/config.mk" \
+	  "$(PLATFORM_COPY)/config.mk" \
+	  flow/scripts/setup_platform.sh $(PLATFORM_COPY)
+
+# Slice synthesis
+SLICE_WORK := $(BUILD)/dcp_slice
+SLICE_PICTURE := $(BUILD)/slice_flow/placed.png
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+COMMON_SOURCES := $(addprefix rtl/common/,dcp_hash_pkg.sv dcp_pkg.sv dcp_clock_gate.sv dcp_sync.sv \
+  dcp_sram_sp.sv dcp_sram_rf.sv)
+SLICE_LISTS := rtl/slice/cuckoo_sources.f rtl/slice/slice_sources.f
+SLICE_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(SLICE_LISTS) 2>/dev/null)
+SLICE_SDC := constraints/dcp_slice_flow.sdc
+SLICE_NETLIST := $(SLICE_WORK)/synth/dcp_slice.v
+LIBERTY_DIR := $(PLATFORM_COPY)/lib/NLDM
+SLOW_LIBERTY := $(foreach vt,LVT SLVT, \
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/fakeram7_128x64.lib $(LIBERTY_DIR)/fakeregfile_128x64.lib
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQNx* \
+  DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*
+
+slice-synth: setup
+	@$(STAGE) slice-synth $(SLICE_STAMPS) \
+	  "$(SLICE_LISTS) $(SLICE_SOURCES) rtl/common $(TOOLS_DIR)/synth.tcl $(SLICE_SDC) $(SLOW_LIBERTY)" \
+	  "$(SLICE_NETLIST)" \
+	  env SYNTH_TOP=dcp_slice SYNTH_NETLIST=$(SLICE_NETLIST) SYNTH_STAGES=$(SLICE_WORK)/synth/stages \
+	    SYNTH_THREADS=$(NUM_CORES) SYNTH_FILES="$(COMMON_SOURCES)" SYNTH_LISTS="$(SLICE_LISTS)" SYNTH_SDC=$(SLICE_SDC) \
+	    SYNTH_LIBERTY="$(SLOW_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    flow/scripts/logged.sh $(SLICE_WORK)/synth/synth.log $(SYNTH_COMMAND)
+
+# Slice flow through placement, one database a step
+SLICE_CONFIG := flow/dcp_slice/config.mk
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/dcp_slice/base
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/$(SLICE_CONFIG) WORK_HOME=$(ROOT)/$(SLICE_WORK) NUM_CORES=$(NUM_CORES)
+SLICE_SETTINGS := $(SLICE_CONFIG) $(SLICE_SDC) $(TOOLS_DIR)/tools.mk
+
+slice-floorplan: slice-synth
+	@$(STAGE) 1_synth $(SLICE_STAMPS) \
+	  "$(SLICE_NETLIST) $(SLICE_SETTINGS)" "$(SLICE_RESULTS)/1_synth.odb" \
+	  $(SLICE_ORFS) do-yosys do-1_synth
+	@$(STAGE) 2_1_floorplan $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/1_synth.odb $(SLICE_SETTINGS) flow/scripts/slice_post_floorplan.tcl \
+	   flow/scripts/macro_ties.tcl flow/scripts/scan_swap.tcl" \
+	  "$(SLICE_RESULTS)/2_1_floorplan.odb" \
+	  $(SLICE_ORFS) do-2_1_floorplan
+	@$(STAGE) 2_2_floorplan_macro $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/2_1_floorplan.odb $(SLICE_SETTINGS) flow/scripts/slice_macros.tcl" \
+	  "$(SLICE_RESULTS)/2_2_floorplan_macro.odb" \
+	  $(SLICE_ORFS) do-2_2_floorplan_macro
+	@$(STAGE) 2_3_floorplan_tapcell $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/2_2_floorplan_macro.odb $(SLICE_SETTINGS) flow/scripts/slice_tapcell.tcl" \
+	  "$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb" \
+	  $(SLICE_ORFS) do-2_3_floorplan_tapcell
+	@$(STAGE) 2_4_floorplan_pdn $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb $(SLICE_SETTINGS) flow/scripts/slice_pdn.tcl" \
+	  "$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc" \
+	  $(SLICE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+slice-place: slice-floorplan
+	@$(STAGE) 3_1_place_gp_skip_io $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_SETTINGS) flow/scripts/scan_stitch.tcl" \
+	  "$(SLICE_RESULTS)/3_1_place_gp_skip_io.odb" \
+	  $(SLICE_ORFS) do-3_1_place_gp_skip_io
+	@$(STAGE) 3_2_place_iop $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_1_place_gp_skip_io.odb $(SLICE_SETTINGS) flow/scripts/slice_pins.tcl" \
+	  "$(SLICE_RESULTS)/3_2_place_iop.odb" \
+	  $(SLICE_ORFS) do-3_2_place_iop
+	@$(STAGE) 3_3_place_gp $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_2_place_iop.odb $(SLICE_SETTINGS)" "$(SLICE_RESULTS)/3_3_place_gp.odb" \
+	  $(SLICE_ORFS) do-3_3_place_gp
+	@$(STAGE) 3_4_place_resized $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_SETTINGS)" "$(SLICE_RESULTS)/3_4_place_resized.odb" \
+	  $(SLICE_ORFS) do-3_4_place_resized
+	@$(STAGE) 3_5_place_dp $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_4_place_resized.odb $(SLICE_SETTINGS)" \
+	  "$(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc" \
+	  $(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(STAGE) 3_place_views $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc flow/scripts/slice_views.tcl" \
+	  "$(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.v $(SLICE_WORK)/3_place_timing.rpt \
+	   $(SLICE_WORK)/3_place_congestion.rpt" \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=3_place_views
+	@$(STAGE) 3_place_picture $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_place.def flow/scripts/save_picture.tcl" "$(SLICE_PICTURE)" \
+	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
+	    DEF_FILE=$(ROOT)/$(SLICE_RESULTS)/3_place.def IMAGE_FILE=$(ROOT)/$(SLICE_PICTURE) \
+	    openroad -no_splash -gui -exit flow/scripts/save_picture.tcl
+
+# Equivalence of the placed netlist with the RTL, scan held off
+SLICE_EQUIV := $(SLICE_WORK)/equiv
+
+slice-equiv: slice-place
+	@$(STAGE) slice-equiv $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_place.v $(COMMON_SOURCES) $(SLICE_LISTS) $(SLICE_SOURCES) $(TOOLS_DIR)" \
+	  "$(SLICE_EQUIV)/report.json" \
+	  sh -c '$(EQUIV_JOB) $(SLICE_EQUIV) dcp_slice $(SLICE_RESULTS)/3_place.v $(SLICE_WORK)/synth/stages core_clk \
+	    "$(SLOW_LIBERTY)" $(COMMON_SOURCES) $(addprefix -f ,$(SLICE_LISTS)) && \
+	    cd $$(realpath $(SLICE_EQUIV)) && $(EQUIV_COMMAND) job.yaml'
+
+# Checks
+check-withdrawn:
+	python3 scripts/check_withdrawn.py $(PLATFORM_COPY) $(SLICE_WORK) $(wildcard $(BUILD)/dcp_tile $(BUILD)/tile_flow)
+
+check-floorplan:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early-slice:
+	signoff run signoff/dcp_slice.toml --early $(SLICE_RESULTS)/3_place.def
+
+# Benches and design checks of every level
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+
+ci-bench:
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --only lock,design,bench || exit 1; done
+
+# Tile targets, which add theirs to CI_TARGETS
+CI_TARGETS := ci-bench slice-place slice-equiv check-floorplan early-slice
+-include flow/dcp_tile/tile.mk
+
+.NOTPARALLEL: ci
+ci: $(CI_TARGETS) check-withdrawn

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the slice flow on the RTL in the repository at the time.
+Setup slack is at the SS corner and hold slack at the FF corner, both with
+ideal clocks, 5% derates, 10% on the memories and 28 ps and 8 ps of
+uncertainty. Hold is repaired only after the clock tree, so the hold figures of
+placed runs show what that repair has to mend. Overflow is that of a global
+route of the placed design. Area is that of the placed cells and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 9 8 8 14 7 10
+
+   * - run
+     - layout
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 2026-12-23 a
+     - core 137.05 x 118.80, two west columns
+     - placed
+     - +20.7
+     - 0
+     - -4.0
+     - not run
+     - not run
+     - 6,242
+   * - 2026-12-23 b
+     - core 101.09 x 106.92, two west columns
+     - placed
+     - +31.4
+     - 0
+     - -8.2
+     - 8 edges, 8 tracks
+     - not run
+     - 6,210
+   * - 2026-12-23 c
+     - core 114.48 x 95.58, three west columns, 10 um channels
+     - placed
+     - +21.4
+     - 0
+     - -8.3
+     - 3 edges, 3 tracks
+     - not run
+     - 6,230
+   * - 2026-12-23 d
+     - as c with 6 um channels
+     - placed
+     - +16.8
+     - 0
+     - -6.5
+     - 33 edges, 33 tracks
+     - not run
+     - 6,212
+
+   * - 2026-12-23 e
+     - as c, core 117.50 x 98.55, ``EVICT_QUEUE_DEPTH`` 24
+     - placed
+     - +23.4
+     - 0
+     - -7.6
+     - none
+     - not run
+     - 6,577
+
+Run c is the current floorplan. Runs a to e are recorded in *Slice
+placement, first runs*.
