@@ -140,15 +140,20 @@ check-floorplan:
 early-slice:
 	signoff run signoff/dcp_slice.toml --early $(SLICE_RESULTS)/3_place.def
 
-# Benches and design checks of every level
-SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+# Benches and design checks of every level, each run in its own folder
+SIGNOFF_CONFIGS := signoff/dcp_slice.toml signoff/dcp_tile.toml
+CI_CHECKS := lock,design,bench
 
 ci-bench:
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --only lock,design,bench || exit 1; done
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$name || exit 1; \
+	done
 
-# Tile targets, which add theirs to CI_TARGETS
-CI_TARGETS := ci-bench slice-place slice-equiv check-floorplan early-slice
 -include flow/dcp_tile/tile.mk
 
+# Everything that CI runs, in this order
+CI_TARGETS := setup ci-bench slice-place slice-equiv check-floorplan early-slice tile-synth early-tile check-withdrawn
+
 .NOTPARALLEL: ci
-ci: $(CI_TARGETS) check-withdrawn
+ci: $(CI_TARGETS)

@@ -27,3 +27,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Each slice port is driven from a flop in the top's spine and read into one there, so the top takes 60% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5622]
+output_ns = [0.0, 0.5622]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
