@@ -273,8 +273,9 @@ units of ``2^-16`` and ``Z`` the count of zero registers of one slice:
 
 The column estimate is the sum of the eight slice estimates, saturated at
 ``2^20 - 1``. When it is above ``LIMIT`` the column is switched to plain. The
-estimates are refreshed continuously, and a column is switched at most 4,096
-core cycles after its estimate passes the limit. A switched column stays plain
+estimates are refreshed continuously by one shared divider, so an estimate
+can trail the slices' sketches by up to 4,096 core cycles, and a column is
+switched at most 4,096 core cycles after its estimate passes the limit. A switched column stays plain
 until software writes 1 to its bit of ``AUTO_PLAIN``, or until a clear or a
 core reset. Which keys near the switch are plain is free: each word's kind
 shows what was applied, and every key of the column after the switch is plain.
