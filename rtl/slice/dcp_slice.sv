@@ -67,6 +67,7 @@ module dcp_slice
   logic [8:0]             i3_lookup_code;
   logic                   i3_forward_hit;
   logic [8:0]             i3_forward_code;
+  logic                   i3_plain;
   logic                   found;
   logic [8:0]             found_code;
   logic [COLUMN_BITS-1:0] i3_column;
@@ -209,6 +210,12 @@ module dcp_slice
     i3_forward_code <= next_code;
   end
 
+  // Sample the plain bit of the key's column in I2, the stage where the filter takes the threshold. Taken in I3,
+  // it lets a key mix an old threshold with new plain columns.
+  always_ff @(posedge core_clk) begin
+    i3_plain <= plain_columns[i2_tag[TAG_BITS-1 -: COLUMN_BITS]];
+  end
+
   // Merge the two hits here, because the lookup result arrives late in I2
   assign found = i3_lookup_hit || i3_forward_hit;
   assign found_code = i3_forward_hit ? i3_forward_code : i3_lookup_code;
@@ -220,7 +227,7 @@ module dcp_slice
     assign_code = 1'b0;
     result_kind = KIND_PLAIN;
     result_code = '0;
-    if (plain_columns[i3_column] || (bank_below != 4'd0)) begin
+    if (i3_plain || (bank_below != 4'd0)) begin
       result_kind = KIND_PLAIN;
     end else if (found) begin
       result_kind = KIND_FOUND;

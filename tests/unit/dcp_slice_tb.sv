@@ -327,6 +327,24 @@ module dcp_slice_tb;
     wait_idle();
     cfg_plain = '0;
 
+    // Swap two configurations in traffic, each of which makes a fresh key plain. An assigned key has mixed the
+    // threshold of one with the plain columns of the other.
+    $display("configuration pairs");
+    clear_slice();
+    @(negedge clock);
+    cfg_threshold = 4'd1;
+    cfg_plain = '1;
+    send_random(3000, 1 << 20, 16'hffff);
+    while (send_queue.size() != 0) begin
+      repeat (5) @(negedge clock);
+      cfg_threshold = (cfg_threshold == 4'd1) ? 4'd15 : 4'd1;
+      cfg_plain = (cfg_threshold == 4'd1) ? '1 : '0;
+    end
+    wait_idle();
+    @(negedge clock);
+    cfg_threshold = 4'd2;
+    cfg_plain = '0;
+
     // clear between streams
     $display("clear");
     clear_slice();
