@@ -366,8 +366,10 @@ and the count of zero registers, and updates them when a register grows. The
 ``stat_*`` port steps through the 16 columns, one a cycle. The statistics unit
 computes each slice's estimate, adds the eight and switches the column to plain
 when the sum is above ``LIMIT``. The formulas and the refresh bound are given in
-the interface description. The switch reaches the slices on ``cfg_plain`` and
-takes effect at I3, and each word's kind shows what was applied.
+the interface description. The switch reaches the slices on ``cfg_plain``. A
+key samples its column's plain bit in I2, in the same cycle as its threshold
+compare, so that it never decides with a mix of old and new configuration, and
+each word's kind shows what was applied.
 
 Configuration crosses from ``fabric_clk`` to ``core_clk``, and status crosses
 back, by four-phase request and acknowledge handshakes that run continuously on
