@@ -96,7 +96,7 @@ figures are planned, and no synthesis has run yet.
      - total
      -
      -
-     - 18,000, corrected after the first synthesis
+     - 61,000, corrected after the first synthesis (18,000 in the requirements)
    * - ``dcp_slice`` (x8)
      - hash
      - H1 and H2 of the incoming key, H2 of the key being evicted, sketch mix
@@ -134,20 +134,30 @@ figures are planned, and no synthesis has run yet.
      - total
      -
      -
-     - 24,000
+     - 17,800 at depth 16, corrected after the first synthesis (24,000 planned)
 
 The requirements give the top as about 18,000 cells. The structures listed
 above need more. The design review puts them at 23,000 to 30,000 cells, and the
 request FIFOs, result queues and pass-through stages alone hold about 11,900
-flops. The first synthesis of the tile sets the figure, and this table is
-corrected then. No function is cut and no logic is added to meet a planned
-size. Ignored flag bits and constant zero fields are never stored.
+flops. The first synthesis of the tile gave 61,270 cells with 18,791 flops:
+the result queues hold 7,880 flops and, with their three-read multiplexers and
+the merge's lane selection, make up most of the logic. The planned top size is
+corrected to that figure. No function is cut and no logic is added to meet a
+planned size. Ignored flag bits and constant zero fields are never stored.
+The whole tile comes to about 203,500 cells, near the 210,000 of the
+requirements, so only the share between the top and the slices moved.
 
 ``EVICT_QUEUE_DEPTH`` is the slice's sizing parameter. It is 16 as planned and
 may lie between 8 and 24. After the first synthesis of the slice it is set to
 the value in that range that brings the slice nearest 24,000 cells. Throughput
 holds across the range, and the depth changes only the insert stall rate. If
 the slice is still far from 24,000 cells, the planned size is corrected here.
+The first synthesis gave 15,493 cells at depth 8, 17,776 at 16 and 19,468 at
+24, so every depth leaves the slice well below 24,000 and the planned size is
+corrected to the measured one. Depth 24 is nearest, but the equivalence proof
+of its placed netlist against the RTL ended undecided after 12 minutes, where
+depth 16 is proved in seconds. The depth stays at 16 until that proof closes,
+and the choice is listed as open.
 
 Hashing
 -------
@@ -886,7 +896,8 @@ unrestricted.
 Figures to come
 ---------------
 
-No figure in this document is measured yet. These come from later runs:
+The cell counts above are measured. These figures come from later runs, and
+the README gives the latest of each with its run:
 
 .. list-table::
    :header-rows: 1

@@ -68,5 +68,15 @@ route of the placed design. Area is that of the placed cells and macros.
      - not run
      - 6,577
 
+   * - 2026-12-23 tile
+     - tile die 493.78 x 254.34, 56.7 um spine, slice abstract
+     - placed, clock tree, global route
+     - +13.0 placed, +12.5 after the tree
+     - 0
+     - -42 to -64 at pass-through stage 1
+     - 3,405 tracks on 3,064 edges
+     - not run
+     - 10,226 of top cells (synthesis)
+
 Run c is the current floorplan. Runs a to e are recorded in *Slice
 placement, first runs*.
