@@ -157,3 +157,4 @@ CI_TARGETS := setup ci-bench slice-place slice-equiv check-floorplan early-slice
 
 .NOTPARALLEL: ci
 ci: $(CI_TARGETS)
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
