@@ -400,8 +400,19 @@ module dcp_slice
   assign running = stat_ready;
 
 `ifndef SYNTHESIS
+  // Check only after the first reset
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Never insert without an eviction queue entry or into a full table
-  assert property (@(posedge core_clk) disable iff (reset) !(assign_code && (queue_free == 5'd0 || table_full)))
+  assert property (@(posedge core_clk) disable iff (reset || !checks_on) !(assign_code && (queue_free == 5'd0 || table_full)))
     else $error("insert without room in the cuckoo queue");
 `endif
 

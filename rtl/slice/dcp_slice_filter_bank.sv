@@ -53,8 +53,14 @@ module dcp_slice_filter_bank (
   always_comb begin
     old_count = current_row[i2_counter*4 +: 4];
     new_count = (old_count == 4'd15) ? old_count : old_count + 4'd1;
-    updated_row = current_row;
-    updated_row[i2_counter*4 +: 4] = new_count;
+  end
+
+  // Write the counter back through a select per nibble. Yosys reads a variable part-select on the left as a
+  // shift by a negative offset, which Verilator takes as offset 0 in the netlist that Yosys writes.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      updated_row[index*4 +: 4] = (i2_counter == 4'(index)) ? new_count : current_row[index*4 +: 4];
+    end
   end
 
   // Hold the writes in flight

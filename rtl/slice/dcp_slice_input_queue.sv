@@ -83,8 +83,19 @@ module dcp_slice_input_queue
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first reset
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Credits hold the queue to its depth
-  assert property (@(posedge clock) disable iff (reset) !(push && !pop && count == 3'(DEPTH)))
+  assert property (@(posedge clock) disable iff (reset || !checks_on) !(push && !pop && count == 3'(DEPTH)))
     else $error("input queue overflow");
 `endif
 

@@ -103,12 +103,24 @@ module dcp_slice_output_fifo
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first reset
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The issue rule keeps room for every result in flight
-  assert property (@(posedge clock) disable iff (reset) !(push && !pop && count == 3'(DEPTH)))
+  assert property (@(posedge clock) disable iff (reset || !checks_on) !(push && !pop && count == 3'(DEPTH)))
     else $error("output FIFO overflow");
 
   // Credits stay between 0 and 16
-  assert property (@(posedge clock) disable iff (reset) 6'(credits) + 6'(credit_return) <= 6'(MAX_CREDITS) + 6'(sending))
+  assert property (@(posedge clock) disable iff (reset || !checks_on)
+                   6'(credits) + 6'(credit_return) <= 6'(MAX_CREDITS) + 6'(sending))
     else $error("response credits above 16");
 `endif
 

@@ -109,9 +109,12 @@ module dcp_slice_sketch
   always_comb begin
     old_value = current_row[k3_byte*8 +: 8];
     grow = {2'b00, k3_rank} > old_value;
-    updated_row = current_row;
-    if (grow) begin
-      updated_row[k3_byte*8 +: 8] = {2'b00, k3_rank};
+  end
+
+  // Write the register back through a select per byte, as in the filter banks
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      updated_row[index*8 +: 8] = (grow && k3_byte == 3'(index)) ? {2'b00, k3_rank} : current_row[index*8 +: 8];
     end
   end
 
