@@ -140,15 +140,11 @@ check-floorplan:
 early-slice:
 	signoff run signoff/dcp_slice.toml --early $(SLICE_RESULTS)/3_place.def
 
-# Benches and design checks of every level, each run in its own folder
-SIGNOFF_CONFIGS := signoff/dcp_slice.toml signoff/dcp_tile.toml
-CI_CHECKS := lock,design,bench
-
+# Benches and design checks of every level, each run in its own folder. The tile's mutants are drawn over
+# every module, the slice's included, so the slice's run leaves them out to keep CI short.
 ci-bench:
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$name || exit 1; \
-	done
+	signoff run signoff/dcp_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci-dcp_slice
+	signoff run signoff/dcp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-dcp_tile -j 8
 
 -include flow/dcp_tile/tile.mk
 
@@ -158,3 +154,80 @@ CI_TARGETS := setup ci-bench slice-place slice-equiv check-floorplan early-slice
 .NOTPARALLEL: ci
 ci: $(CI_TARGETS)
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
+
+# Slice clock tree, routing and GDS, one database a step
+include $(TOOLS_DIR)/slice_route.mk
+
+.PHONY: slice-route slice-views signoff-slice
+
+SLICE_ROUTE_CONFIG := flow/dcp_slice/route.mk
+SLICE_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/$(SLICE_ROUTE_CONFIG) WORK_HOME=$(ROOT)/$(SLICE_WORK) NUM_CORES=$(NUM_CORES) \
+  CTS_ARGS="$(SLICE_CTS_ARGS)"
+SLICE_ROUTE_SETTINGS := $(SLICE_SETTINGS) $(SLICE_ROUTE_CONFIG) $(TOOLS_DIR)/slice_route.mk
+SLICE_TIMING = $(SLICE_ROUTE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/slice_timing.tcl
+SLICE_ROUTED_PICTURE := $(BUILD)/slice_flow/routed.png
+
+slice-route: slice-place
+	@$(STAGE) 4_1_cts $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(SLICE_ROUTE_SETTINGS) \
+	   flow/scripts/slice_pre_cts.tcl flow/scripts/slice_post_cts.tcl" \
+	  "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc" \
+	  $(SLICE_ROUTE_ORFS) do-4_1_cts do-4_cts
+	@$(STAGE) 4_cts_timing $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc flow/scripts/slice_timing.tcl" \
+	  "$(SLICE_WORK)/4_cts_timing.rpt" \
+	  $(SLICE_TIMING) RUN_LOG_NAME_STEM=4_cts_timing SLICE_TIMING_STAGE=4_cts
+	@$(STAGE) 5_1_grt $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_ROUTE_SETTINGS)" \
+	  "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
+	  $(SLICE_ROUTE_ORFS) do-5_1_grt
+	@$(STAGE) 5_1_grt_timing $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc flow/scripts/slice_timing.tcl" \
+	  "$(SLICE_WORK)/5_1_grt_timing.rpt" \
+	  $(SLICE_TIMING) RUN_LOG_NAME_STEM=5_1_grt_timing SLICE_TIMING_STAGE=5_1_grt
+	@$(STAGE) 5_2_route $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_ROUTE_SETTINGS)" \
+	  "$(SLICE_RESULTS)/5_2_route.odb" \
+	  $(SLICE_ROUTE_ORFS) do-5_2_route
+	@$(STAGE) 5_3_fillcell $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/5_2_route.odb $(SLICE_ROUTE_SETTINGS)" \
+	  "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
+	  $(SLICE_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(STAGE) 6_final $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_ROUTE_SETTINGS)" \
+	  "$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v \
+	   $(SLICE_RESULTS)/6_final.sdc" \
+	  $(SLICE_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@$(STAGE) 6_gds $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/6_final.def $(SLICE_ROUTE_SETTINGS)" "$(SLICE_RESULTS)/6_final.gds" \
+	  $(SLICE_ROUTE_ORFS) do-gds
+	@$(STAGE) 6_final_timing $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc flow/scripts/slice_timing.tcl" \
+	  "$(SLICE_WORK)/6_final_timing.rpt" \
+	  $(SLICE_TIMING) RUN_LOG_NAME_STEM=6_final_timing SLICE_TIMING_STAGE=6_final
+	@$(STAGE) 6_final_picture $(SLICE_STAMPS) \
+	  "$(SLICE_RESULTS)/6_final.def flow/scripts/save_picture.tcl" "$(SLICE_ROUTED_PICTURE)" \
+	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
+	    DEF_FILE=$(ROOT)/$(SLICE_RESULTS)/6_final.def IMAGE_FILE=$(ROOT)/$(SLICE_ROUTED_PICTURE) \
+	    openroad -no_splash -gui -exit flow/scripts/save_picture.tcl
+
+# Slice abstract, with each corner's timing view written in a session of its own
+SLICE_VIEWS := $(SLICE_WORK)/views
+SLICE_VIEW_CORNERS := ss tt ff
+
+slice-views: slice-route
+	@for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(STAGE) views_$$corner $(SLICE_STAMPS) \
+	    "$(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) flow/scripts/slice_abstract.tcl" \
+	    "$(SLICE_VIEWS)/dcp_slice_$$corner.lib" \
+	    $(SLICE_ROUTE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/slice_abstract.tcl \
+	      RUN_LOG_NAME_STEM=views_$$corner SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(ROOT)/$(SLICE_VIEWS) \
+	    || exit 1; \
+	done
+	test -s $(SLICE_VIEWS)/dcp_slice.lef
+
+# Full sign-off of the routed slice, one run on the machine at a time
+signoff-slice: slice-route
+	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-slice: another sign-off runs, waiting"; sleep 60; done
+	signoff run signoff/dcp_slice.toml --out $(BUILD)/signoff/dcp_slice -j 4

@@ -78,5 +78,37 @@ route of the placed design. Area is that of the placed cells and macros.
      - not run
      - 10,226 of top cells (synthesis)
 
-Run c is the current floorplan. Runs a to e are recorded in *Slice
-placement, first runs*.
+   * - 2026-12-24 a
+     - as 2026-12-23 c, memory pins on the track grid and on register leaves
+     - routed
+     - +42.5
+     - 0
+     - +8.0
+     - none
+     - 0
+     - 6,703
+   * - 2026-12-24 b
+     - as a, a clock buffer for each memory
+     - routed
+     - +33.3
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,649
+   * - 2026-12-24 c
+     - as b, resynthesized after a change to the filter and sketch RTL
+     - routed
+     - +42.7
+     - 0
+     - +5.6
+     - 1 edge, 1 track
+     - 0
+     - 6,649
+
+Run 2026-12-24 c is the current layout, and 2026-12-23 c its floorplan.
+Runs 2026-12-23 a to e are recorded in *Slice placement, first runs*, and runs
+2026-12-24 a to c in *Slice clock tree and routing*. Routed runs are timed on
+extracted parasitics with propagated clocks. Their overflow is that of the
+flow's global route after its last repair, DRC is the router's count, and area
+includes the clock tree and the repair buffers.

@@ -33,8 +33,36 @@ proc macro_size {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Raise a macro by less than a track, so that its M4 pins lie on M4 tracks.
+# The router finds no access to a pin between tracks.
+proc on_pin_tracks {inst y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[$block getTech] findLayer M4]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set pin_y ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set y_dbu [expr {round($y * $dbu)}]
+  set off [expr {($y_dbu + $pin_y - $origin) % $step}]
+  if {$off != 0} {
+    set y_dbu [expr {$y_dbu + $step - $off}]
+  }
+  expr {$y_dbu / double($dbu)}
+}
+
 # Place exactly where asked, since a snapped macro would leave the core edge
 proc put_macro {inst x y orientation} {
+  set y [on_pin_tracks $inst $y]
   puts "slice_macros: [$inst getName] at [format {%.3f %.3f} $x $y] $orientation"
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -1,0 +1,118 @@
+# Slice timing after the clock tree
+
+# Find the nets of the register tree that drive sinks with the root's polarity
+proc clock_leaves {root} {
+  set leaves {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set flip [regexp {^(INV|CKINV)} $master]
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Group the memory clock pins by instance
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set memories {}
+foreach entry $::memory_clock_pins {
+  lassign $entry iterm root_name
+  dict lappend memories [[$iterm getInst] getName] $iterm
+  set root [$block findNet $root_name]
+}
+set leaves [clock_leaves $root]
+
+# Give each memory a buffer of its own, driven from the parent of the nearest
+# register leaf. Its clock pins on the leaf itself would load the leaf enough
+# to clock its registers about 45 ps late, outside the port registers' window.
+set count 0
+dict for {name iterms} $memories {
+  lassign [pin_centre [lindex $iterms 0]] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 911 "No register clock leaf found for $name."
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+
+  incr count
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$count]
+  set net [odb::dbNet_create $block clknet_memory_$count]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    switch [$iterm getIoType] {
+      INPUT { $iterm connect $parent }
+      OUTPUT { $iterm connect $net }
+    }
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  # Start the buffer beside the memory's pins, on the logic side of the halo
+  set memory [[lindex $iterms 0] getInst]
+  set box [$memory getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  $buffer setLocation [expr {$x + $side * 3 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  puts "slice_post_cts: $name on [$buffer getName] from [$parent getName], beside [$best getName]"
+}
+global_connect
+
+# Read the constraints again, so that the port delays follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -82,7 +82,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the slice
+It runs `signoff run --only lock,design,bench` at both levels, with the
+mutant check at the tile level (its draw covers the slice's modules too), the slice
 flow through global placement, the equivalence check of the placed slice
 netlist against the RTL, `signoff run --early` at both levels, the floorplan and
 scan check, and the check that no result names the withdrawn memory.
@@ -111,6 +112,8 @@ These are not met or not yet run. Each failing sign-off item also stands in
   netlist ended undecided (`runs/2026-12-23-slice-depth.rst`).
 - Hold at the tile's west pass-through stage is 42 to 64 ps short after the
   clock tree, and the stage's registers sit outside the port-skew window.
+- The mutant check catches 23 of 30 mutants over all modules (85% needed)
+  and passes in control logic; the survivors need better tests.
 - Coverage is not yet in CI, and the scan shift simulation, the four-state
   simulation, flat timing across the hierarchy and the other own checks of
   the specification's targets are not written yet.
