@@ -15,20 +15,22 @@ AHB-Lite registers on the fabric clock.
 The design is **not signed off**. The state of each target is in the table
 below and every open item is listed in `signoff/pending`.
 
-![Placed dcp_slice](doc/images/slice_placed.png)
+![Routed dcp_slice](doc/images/slice_routed.png)
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` on the RTL of commit
-`RTLCOMMIT` and, for the bench, from `make ci`. Layout figures are at
-placement or global route: no level is routed yet, so no figure is signed off.
-Figures that rest on the SRAMs' typical-only views or on the slice abstract
-are estimates.
+Figures come from the runs recorded in `runs/`. The slice's sign-off figures
+come from the full run of the routed slice on the RTL of commit `657f962`
+(`runs/2026-12-24-slice-route.rst`); the RTL change after it rewrites the
+filter and sketch write-back without changing the logic, and CI's bench
+passes on it. The tile is placed and globally routed only, on an abstract of
+the slice, so its layout figures are estimates. Figures that rest on the
+SRAMs' typical-only views are estimates too.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice placed +21.4 ps; tile placed +13.0 ps, +12.5 ps after its clock tree (slice abstract) | runs: slice c, tile grt |
-| hold at FF, 8 ps uncertainty | met | not repaired yet: slice -8.3 ps before the tree; tile pass-through stage 1 42 to 64 ps short after the tree | runs |
+| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice signed-off timing +63.3 ps (routed, extracted); tile placed +13.0 ps, +12.5 ps after its clock tree | slice sign-off; runs: tile grt |
+| hold at FF, 8 ps uncertainty | met | slice +3.3 ps at sign-off (4,306 hold buffers); tile pass-through stage 1 42 to 64 ps short after its tree | slice sign-off; runs |
 | keys per cycle, uniform keys | 6.0 or more | 6.38 (workload run); cycle model 6.41 | bench `keys_per_cycle` |
 | key-in to code-out without contention | 14 cycles or fewer | 11 cycles; 18 with eight keys of a beat in one slice | bench `key_to_code_cycles`, `contention_cycles` |
 | SRAM macros | 72, no 256x64 single-port | 72 (9 a slice); `make check-withdrawn` passes | slice netlist, platform copy |
@@ -41,10 +43,10 @@ are estimates.
 | SLVT share | 35% of cells at most | slice 5.5% | slice placement |
 | layers | slices M1 to M5, top to M7, power M8 and M9 | slice M1 to M5 (`make check-floorplan`); tile signals to M7 at global route | flow settings |
 | pins | key and code north, pass-through west and east, AHB south | as specified in both floorplans | `make check-floorplan`, tile floorplan |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | not run | |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.67% (4.7 mV at 73.4 mW); tile not run | slice sign-off |
 | scan | full scan, one clock a chain | slice 4 chains, tile 8 top chains, stitched after placement; no shift simulation yet | flow logs |
-| equivalence | placed netlist equal to RTL | slice: equivalent (depth 16) | `make slice-equiv` |
-| sign-off | SIGNOFF PASS at every level | not run in full; `--early` PARTIAL with all judged checks passing at both levels | `make ci` |
+| equivalence | placed netlist equal to RTL | slice: placed netlist equivalent (`make slice-equiv`); routed netlist passes sign-off's equiv and rtl | `make slice-equiv`, slice sign-off |
+| sign-off | SIGNOFF PASS at every level | slice: 27 checks pass, `record` fails (no recorded row yet); tile: not run in full, `--early` passes all that it judges | slice sign-off, `make ci` |
 
 ## Documents
 
@@ -99,9 +101,13 @@ scratch disk. Every stage runs again when the content of its inputs changes.
 These are not met or not yet run. Each failing sign-off item also stands in
 `signoff/pending` with its figure.
 
-- No level is routed or signed off in full. Clock trees, hold repair,
-  routing, GDS, abstracts, IR drop, DRC and LVS of the slice and the tile are
-  the next work.
+- The slice is routed to GDS with its abstract, and its full sign-off fails
+  only `record`: a run with `--record` (about 75 minutes) must still write
+  its row. Its hold margin at FF is 3.3 ps, and flat timing in the tile may
+  be 4 to 6 ps worse. Its SRAM power reads 64.6 mW against the
+  specification's 23 mW a slice, not yet traced.
+- The tile is not routed. Its build on the slice's own views, routing, GDS,
+  IR drop, DRC, LVS and a full sign-off are the next work.
 - The top is 61,270 cells against the 36,000 of the locked plan (54,000
   allowed by the size check) and the 18,000 of the requirements. The
   three-wide request FIFOs and result queues, the merge and the pass-through
