@@ -202,11 +202,14 @@ budget that binds, and minor when it changes no result.
      - The AHB address capture has no reset, so after power-up a random state
        can perform a write that no master sent.
      - serious
-     - The captured-valid flag is cleared by the synchronized reset unless a
-       phase is being captured in that cycle, and no register is written while
-       the synchronized reset is asserted. An asynchronous clear was not taken,
+     - The captured-valid flag is cleared in every cycle in which
+       ``fabric_rst_n`` is low, and no phase is captured then. The pin's
+       release is specified as synchronous to ``fabric_clk``, so it is read as
+       data. A phase taken after the release completes with wait states once
+       the synchronized reset is released. An asynchronous clear was not taken,
        because the scan flops have none.
-     - Testbench run from a random start state.
+     - Testbench runs ahb and resets (reset values, access in the first cycle
+       after the release); gate-level runs from random starts.
 
 These cases were worked through and gave no failing case: repeats of one key in
 successive beats, one key in several lanes of a beat, an entry that moves

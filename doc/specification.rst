@@ -449,10 +449,12 @@ in the interface description. Inside the tile:
        takes the reset values with the next bundle.
 
 The AHB address phase is captured in flops without reset. Its captured valid
-flag is cleared by the synchronized reset except in a cycle in which a phase is
-being captured. A random state at power-up therefore never performs a write,
-and a transfer in the first cycle after release is completed. An asynchronous
-clear is not used for this, because the scan flops have none.
+flag is cleared in every cycle in which ``fabric_rst_n`` is low, and no phase is
+captured then. Because the pin's release is synchronous to ``fabric_clk``, the
+pin is read as data here. A random state at power-up therefore never performs
+a write, and a transfer in the first cycle after the release is completed with
+wait states once the synchronized reset is released. An asynchronous clear is
+not used for this, because the scan flops have none.
 
 The minimum low time of a reset covers a handshake that the other side is
 completing when the reset falls. The other side must see the reset request or
