@@ -187,7 +187,7 @@ slice-route: slice-place
 	  "$(SLICE_WORK)/5_1_grt_timing.rpt" \
 	  $(SLICE_TIMING) RUN_LOG_NAME_STEM=5_1_grt_timing SLICE_TIMING_STAGE=5_1_grt
 	@$(STAGE) 5_2_route $(SLICE_STAMPS) \
-	  "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_ROUTE_SETTINGS)" \
+	  "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_ROUTE_SETTINGS) flow/scripts/route_marker_eco.tcl" \
 	  "$(SLICE_RESULTS)/5_2_route.odb" \
 	  $(SLICE_ROUTE_ORFS) do-5_2_route
 	@$(STAGE) 5_3_fillcell $(SLICE_STAMPS) \
