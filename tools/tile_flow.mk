@@ -15,3 +15,18 @@ TILE_SYNTH = TILE_NETLIST=$(TILE_BUILD)/synth.v TILE_STAGES=$(TILE_BUILD)/synth_
 	TILE_THREADS=$(TILE_THREADS) TILE_LIBERTY="$(TILE_SYNTH_LIBS)" TILE_DONT_USE="$(TILE_SYNTH_DONT_USE)" \
 	TILE_COMMON="$(TILE_COMMON)" TILE_LIST=rtl/tile/tile_sources.f TILE_SDC=constraints/dcp_tile_flow.sdc \
 	$(SYNTH_TOOL) $(TILE_SYNTH_SCRIPT)
+
+# Clock tree options of laypnr
+# Bound the whole skew to the port registers' window and aim the clock-pin
+# slew at the sign-off limit, as in the slice. The tree builder otherwise
+# spends skew on timing. The top's registers are clocked about 517 ps late at
+# SS to meet the slices' inner registers, and a gate at the root of a large
+# branch then sees the clock about 180 ps before its registers, which its
+# enable from a port can't spare. Copies of each gate near its registers
+# cut that lead.
+# The tree is built of LVT buffers: with the RVT ones that the builder
+# picks by itself, the slices' clock pins were reached only after 316 ps at
+# SS, and the derates on the top's whole latency cost every port path.
+TILE_CLOCK_BUFFERS := $(foreach size,4f 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+TILE_CTS_ARGS := -max_skew 30 -max_slew 60 -clone_clock_gates \
+  -buf_list {$(TILE_CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L
