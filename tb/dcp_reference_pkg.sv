@@ -163,6 +163,11 @@ package dcp_reference_pkg;
       for (int i = 0; i < 8; i++) require(1, 8 + i, way1[i], column);
     endfunction
 
+    // fix a field of H1, such as a filter probe
+    function void require_h1_field(int low, int width, logic [63:0] value, logic [3:0] column);
+      for (int i = 0; i < width; i++) require(0, low + i, value[i], column);
+    endfunction
+
     // Gaussian elimination with random free variables
     function logic [47:0] find_key(output bit ok);
       logic [48:0] rows [$];

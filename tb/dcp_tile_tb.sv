@@ -389,8 +389,42 @@ module dcp_tile_tb;
     ahb_hwrite = 1'b0;
   endtask
 
-  // run transfers back to back, each address phase in the previous data phase
+  // A list of transfers for the master process
+  class ahb_batch;
+    ahb_item items [$];
+    bit start_now;
+    bit finished = 1'b0;
+  endclass
+
+  ahb_batch ahb_requests [$];
+  event ahb_requested;
+  event ahb_finished;
+
+  // Hand the transfers to the master process and wait for them. One process drives the bus, so that
+  // its loop is built once and not at every call.
   task automatic ahb_run(ahb_item items [$], bit start_now = 1'b0);
+    ahb_batch batch = new();
+    batch.items = items;
+    batch.start_now = start_now;
+    ahb_requests.push_back(batch);
+    ->ahb_requested;
+    while (!batch.finished) @(ahb_finished);
+  endtask
+
+  initial begin : ahb_master
+    forever begin
+      ahb_batch batch;
+      while (ahb_requests.size() == 0) @(ahb_requested);
+      batch = ahb_requests[0];
+      ahb_drive(batch.items, batch.start_now);
+      void'(ahb_requests.pop_front());
+      batch.finished = 1'b1;
+      ->ahb_finished;
+    end
+  end
+
+  // run transfers back to back, each address phase in the previous data phase
+  task automatic ahb_drive(ahb_item items [$], bit start_now);
     int next = 0;
     ahb_item address_item = null;
     ahb_item data_item = null;
@@ -785,6 +819,21 @@ module dcp_tile_tb;
   // long code_ready stops under full traffic
   task automatic test_stalls();
     logic [51:0] pool [$];
+
+    // Fill each slice's eviction queue with new keys at full rate, each given a code at first sight, so that
+    // its issue stops. Each key is found at its second sight.
+    reg_write(THRESHOLD, 1);
+    core_wait(config_cycles);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [51:0] burst [$];
+      for (int i = 0; i < 64; i++) burst.push_back(tag_in_slice(slice, i % 16));
+      offer_tags(burst, 0, 64);
+      offer_tags(burst, 0, 64);
+    end
+    quiet_check("insert stalls", 1'b0);
+    reg_write(THRESHOLD, 2);
+    core_wait(config_cycles);
+
     make_pool(pool, 800, 0, 16);
     ready_mode = READY_STALLS;
     stall_min = 20;
@@ -992,10 +1041,12 @@ module dcp_tile_tb;
     logic [31:0] value;
     logic [11:0] reset_addresses [$];
     logic [31:0] reset_values [$];
+    logic [11:0] status_addresses [$];
 
     // reset values
     reset_addresses = '{CONTROL, THRESHOLD, LIMIT, FORCE_PLAIN, AUTO_PLAIN, STATUS, KEYS, FOUND, ASSIGNED, PLAIN};
     reset_values = '{32'h0, 32'h2, 32'd3072, 32'h0, 32'h0, 32'h1, 32'h0, 32'h0, 32'h0, 32'h0};
+    status_addresses = '{STATUS, KEYS, FOUND, ASSIGNED, PLAIN};
     core_wait(QUIET_CYCLES);
     foreach (reset_addresses[i]) reg_expect(reset_addresses[i], reset_values[i], "reset value");
     for (int c = 0; c < COLUMNS; c++) reg_expect(ESTIMATE + 12'(4 * c), 32'h0, "ESTIMATE reset value");
@@ -1168,6 +1219,19 @@ module dcp_tile_tb;
       board.fail($sformatf("read in the first cycle after fabric reset: error %b waits %0d data %h, expected 2 after wait states", items[0].error, items[0].waits, items[0].rdata));
     end
 
+    // Read each status copy just after fabric reset, which may give 0 until the first copy has arrived
+    foreach (status_addresses[i]) begin
+      logic [31:0] expected [5];
+      expected = '{32'h1, 32'(board.model.keys_taken), 32'(board.model.words_found), 32'(board.model.words_assigned), 32'(board.model.words_plain)};
+      fabric_reset(8);
+      items.delete();
+      items.push_back(ahb_make(1'b0, status_addresses[i]));
+      ahb_run(items, 1'b1);
+      if (!items[0].done || items[0].error || (items[0].rdata !== 32'h0 && items[0].rdata !== expected[i])) begin
+        board.fail($sformatf("read of %h after fabric reset: error %b data %h, expected 0 or %h", items[0].address, items[0].error, items[0].rdata, expected[i]));
+      end
+    end
+
     // pipelined unmapped read and write in the first cycle after fabric reset
     fabric_reset(8);
     items.delete();
@@ -1219,8 +1283,10 @@ module dcp_tile_tb;
     logic [51:0] wide [$];
     logic [51:0] steady [$];
     logic [51:0] range [$];
-    int sizes [5];
-    int columns [5];
+    int sizes [12];
+    int columns [12];
+    int large_sizes [2];
+    int large_columns [2];
 
     // switch column 5 with keys in flight
     reg_write(LIMIT, 100);
@@ -1262,10 +1328,11 @@ module dcp_tile_tb;
     offer_tags(steady, 0, 16);
     quiet_check("column forced", 1'b0);
 
-    // estimates of sequential and strided keys
-    sizes = '{40, 400, 2500, 900, 1500};
-    columns = '{8, 9, 10, 11, 12};
-    for (int r = 0; r < 5; r++) begin
+    // Estimate sequential and strided keys. The sizes from 500 to 1,200 leave 5 to 25 zero registers in a
+    // slice, where the linear count is used.
+    sizes = '{40, 400, 2500, 900, 1500, 500, 600, 700, 800, 1000, 1150, 1200};
+    columns = '{8, 9, 10, 11, 12, 1, 2, 3, 4, 13, 7, 14};
+    foreach (sizes[r]) begin
       range.delete();
       for (int k = 0; k < sizes[r]; k++) begin
         logic [47:0] key;
@@ -1279,13 +1346,37 @@ module dcp_tile_tb;
       offer_tags(range, 0, sizes[r]);
     end
     quiet_check("estimates");
-    for (int r = 0; r < 5; r++) begin
+    foreach (sizes[r]) begin
       int value = last_estimate[columns[r]];
       $display("bench: column %0d holds %0d keys, estimate %0d", columns[r], sizes[r], value);
       if (value * 5 < sizes[r] * 4 || value * 5 > sizes[r] * 6) begin
         board.fail($sformatf("ESTIMATE[%0d] %0d for %0d distinct keys, outside 20%%", columns[r], value, sizes[r]));
       end
     end
+
+    // Fill two large columns, which put every slice's estimate past the linear range and set the upper
+    // estimate bits. The threshold keeps these keys out of the tables, so that they test the sketches alone.
+    reg_write(THRESHOLD, 15);
+    core_wait(config_cycles);
+    large_sizes = '{3000, 12000};
+    large_columns = '{0, 15};
+    for (int r = 0; r < 2; r++) begin
+      range.delete();
+      for (int k = 0; k < large_sizes[r]; k++) begin
+        logic [47:0] key = (r == 0) ? 48'(k) * 48'h9E37_79B9_7F4B : 48'h8000_0000_0000 + 48'(k);
+        range.push_back({4'(large_columns[r]), key});
+      end
+      offer_tags(range, 0, large_sizes[r]);
+    end
+    quiet_check("large columns");
+    for (int r = 0; r < 2; r++) begin
+      int value = last_estimate[large_columns[r]];
+      $display("bench: column %0d holds %0d keys, estimate %0d", large_columns[r], large_sizes[r], value);
+      if (value * 5 < large_sizes[r] * 4 || value * 5 > large_sizes[r] * 6) begin
+        board.fail($sformatf("ESTIMATE[%0d] %0d for %0d distinct keys, outside 20%%", large_columns[r], value, large_sizes[r]));
+      end
+    end
+    reg_write(THRESHOLD, 2);
   endtask
 
   function automatic logic [51:0] solved_tag(int slice, int column, int way0, int way1);
@@ -1303,12 +1394,36 @@ module dcp_tile_tb;
     return tag;
   endfunction
 
+  // A key of the same slice that shares the other key's counters in every bank but one, and takes the given
+  // counter of its row in that bank. Its row there is left free and drawn again if it meets the other key's.
+  function automatic logic [51:0] sharing_tag(logic [51:0] other, int bank, int counter);
+    logic [63:0] other_h1 = hash_h1(other);
+    logic [3:0] column = other[51:48];
+    logic [51:0] tag;
+    logic [63:0] h1;
+    bit ok;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      solver.reset();
+      solver.require_h1_field(61, 3, other_h1 >> 61, column);
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != bank) solver.require_h1_field(11 * b, 11, other_h1 >> (11 * b), column);
+      end
+      solver.require_h1_field(11 * bank, 4, 64'(counter), column);
+      tag = {column, solver.find_key(ok)};
+      h1 = hash_h1(tag);
+      if (ok && h1[11 * bank + 4 +: 7] != other_h1[11 * bank + 4 +: 7]) return tag;
+    end
+    board.fail($sformatf("key solver found no key beside %h in bank %0d counter %0d", other, bank, counter));
+    return tag;
+  endfunction
+
   // a table filled to full, and a column out of codes
   task automatic test_full();
     logic [51:0] crowded [$];
     logic [51:0] pairs [$];
     logic [51:0] fresh [$];
     logic [51:0] others [$];
+    logic [51:0] held [$];
 
     // keys of one bucket pair in slice 3 until the stash overflows
     for (int i = 0; i < 24; i++) crowded.push_back(solved_tag(3, 1, 8'h5C, 8'h2A));
@@ -1354,6 +1469,33 @@ module dcp_tile_tb;
     offer_tags(pairs, 0, 16);
     offer_tags(pairs, 0, 16);
     quiet_check("full cleared");
+
+    // Fill every slice's table through its stash, with codes above 31 so that every code bit is stored, then
+    // look up each key that was given a code, wherever it is held.
+    held.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int column = 2 + slice;
+      logic [51:0] ordinary [$];
+      logic [51:0] pair_keys [$];
+      for (int i = 0; i < 40; i++) ordinary.push_back(tag_in_slice(slice, column));
+      offer_tags(ordinary, 0, 40);
+      offer_tags(ordinary, 0, 40);
+      for (int i = 0; i < 24; i++) pair_keys.push_back(solved_tag(slice, column, 8'(37 * slice + 3), 8'(101 * slice + 200)));
+      for (int i = 0; i < 24; i += 8) begin
+        offer_tags(pair_keys, i, 8);
+        offer_tags(pair_keys, i, 8);
+      end
+      held = {held, pair_keys, ordinary};
+    end
+    offer_tags(held, 0, held.size());
+    fresh.delete();
+    for (int i = 0; i < 32; i++) fresh.push_back(tag_in_slice(i % SLICES, i % 16));
+    offer_tags(fresh, 0, 32);
+    offer_tags(fresh, 0, 32);
+    quiet_check("every table full", 1'b0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!board.model.table_full[slice]) board.fail($sformatf("slice %0d was never seen full", slice));
+    end
   endtask
 
   function automatic void offer_same(logic [51:0] tag, logic [7:0] lanes);
@@ -1382,6 +1524,20 @@ module dcp_tile_tb;
     end
     reg_write(THRESHOLD, 2);
     core_wait(config_cycles);
+
+    // Offer keys that share the counters of a key seen three times in all banks but one. A count is the
+    // smallest of the four counters, so each is plain at first sight. Every counter of every bank is taken.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [51:0] often = tag_in_slice(slice, 4 * (slice % 4) + bank);
+        logic [51:0] sharing [$];
+        offer_same(often, 8'h07);
+        for (int counter = 0; counter < 16; counter++) sharing.push_back(sharing_tag(often, bank, counter));
+        offer_tags(sharing, 0, 16);
+        offer_tags(sharing, 0, 16);
+      end
+    end
+    quiet_check("one bank below", 1'b0);
 
     // all-empty beats and mixed empty lanes
     for (int n = 0; n < 12; n++) begin
@@ -1458,6 +1614,8 @@ module dcp_tile_tb;
     end
   endtask
 
+  bit tests_go = 1'b0;
+
   initial begin : main
     logic [63:0] seed64;
     void'($value$plusargs("test=%s", test_name));
@@ -1475,20 +1633,93 @@ module dcp_tile_tb;
     $display("bench: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     power_up();
     offer_enable = 1'b1;
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "stalls": test_stalls();
-      "resets": test_resets();
-      "clear": test_clear();
-      "ahb": test_ahb();
-      "columns": test_columns();
-      "full": test_full();
-      "lanes": test_lanes();
-      "random": test_random();
-      default: board.fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "latency", "stalls", "resets", "clear", "ahb", "columns", "full", "lanes", "random"})) begin
+      board.fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    tests_go = 1'b1;
+  end
+
+  // Start each test in a process of its own. The simulator builds a process into one function with every task
+  // it calls written out, and one function for all the tests takes many minutes to compile.
+  initial begin : workload_process
+    wait (tests_go);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : latency_process
+    wait (tests_go);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin : stalls_process
+    wait (tests_go);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin : resets_process
+    wait (tests_go);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : clear_process
+    wait (tests_go);
+    if (test_name == "clear") begin
+      test_clear();
+      finish_run();
+    end
+  end
+
+  initial begin : ahb_process
+    wait (tests_go);
+    if (test_name == "ahb") begin
+      test_ahb();
+      finish_run();
+    end
+  end
+
+  initial begin : columns_process
+    wait (tests_go);
+    if (test_name == "columns") begin
+      test_columns();
+      finish_run();
+    end
+  end
+
+  initial begin : full_process
+    wait (tests_go);
+    if (test_name == "full") begin
+      test_full();
+      finish_run();
+    end
+  end
+
+  initial begin : lanes_process
+    wait (tests_go);
+    if (test_name == "lanes") begin
+      test_lanes();
+      finish_run();
+    end
+  end
+
+  initial begin : random_process
+    wait (tests_go);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
 endmodule
