@@ -144,7 +144,7 @@ early-slice:
 # every module, the slice's included, so the slice's run leaves them out to keep CI short.
 ci-bench:
 	signoff run signoff/dcp_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci-dcp_slice
-	signoff run signoff/dcp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-dcp_tile -j 8
+	signoff run signoff/dcp_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-dcp_tile -j 8
 
 -include flow/dcp_tile/tile.mk
 
@@ -231,3 +231,25 @@ slice-views: slice-route
 signoff-slice: slice-route
 	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-slice: another sign-off runs, waiting"; sleep 60; done
 	signoff run signoff/dcp_slice.toml --out $(BUILD)/signoff/dcp_slice -j 4
+
+# Gate-level and four-state simulation, and the layout checks beyond sign-off
+include $(TOOLS_DIR)/gatesim.mk
+include $(TOOLS_DIR)/checks.mk
+
+# Every level from the checkout to GDS, the sign-off of each and the project's own checks.
+# Each step runs even when an earlier one fails, and the summary names those that failed.
+SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-slvt check-outline check-slice-utilization \
+  check-withdrawn-all sim-scan-slice sim-scan-tile sim-xcheck gatesim-selftest checks-selftest
+.PHONY: signoff signoff-tile
+signoff-tile: tile-route
+	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-tile: another sign-off runs, waiting"; sleep 60; done
+	signoff run signoff/dcp_tile.toml --out $(BUILD)/signoff/dcp_tile -j 4
+
+signoff:
+	@failed=""; \
+	for step in setup slice-views signoff-slice tile-route signoff-tile $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
