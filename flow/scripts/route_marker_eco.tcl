@@ -2,7 +2,8 @@
 
 # A marker left at a macro pin comes from a driver placed far from it, whose
 # wire must then reach the pin along the macro's edge. Each such driver moves
-# in front of its pin, and its nets are routed again.
+# in front of its pin. Every marked net is routed again, with the options of
+# the flow's own detailed route.
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 
@@ -33,11 +34,13 @@ if {[dict size $marked] == 0} {
 # Move each driver in front of the macro pin next to its marker
 global_route -start_incremental
 set moved {}
+set rerouted {}
 dict for {name place} $marked {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 912 "Marker names net $name, which is not in the design."
   }
+  lappend rerouted $net
   lassign $place x y
   set driver ""
   set pin ""
@@ -55,38 +58,46 @@ dict for {name place} $marked {
       }
     }
   }
-  if {$driver eq "" || $pin eq "" || [[$driver getMaster] isBlock]} {
-    puts "route_marker_eco: $name has no movable driver at a macro pin, left as it is"
+  if {$driver eq "" || $pin eq "" || [[$driver getMaster] isBlock] || $best > 5.0} {
+    puts "route_marker_eco: $name has no movable driver at a macro pin beside its marker, routed again as it is"
     continue
   }
 
-  # Step out of the macro on the side that its pin faces
+  # Step out of the macro across the edge that its pin lies on
   set macro [[$pin getInst] getBBox]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set step [ord::microns_to_dbu 1.0]
-  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
-    set target_x [expr {[$macro xMin] - $step}]
-  } else {
-    set target_x [expr {[$macro xMax] + $step}]
-  }
+  set edges [list \
+    [list [expr {$pin_x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $pin_y] \
+    [list [expr {[$macro xMax] - $pin_x}] [expr {[$macro xMax] + $step}] $pin_y] \
+    [list [expr {$pin_y - [$macro yMin]}] $pin_x [expr {[$macro yMin] - $step}]] \
+    [list [expr {[$macro yMax] - $pin_y}] $pin_x [expr {[$macro yMax] + $step}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap target_x target_y
   puts "route_marker_eco: $name, driver [$driver getName] from [$driver getLocation] to the pin [[$pin getMTerm] getName] of [[$pin getInst] getName]"
-  $driver setLocation $target_x $pin_y
+  $driver setLocation $target_x $target_y
   lappend moved $driver
 }
 detailed_placement
 check_placement
 
-# Route the moved drivers' nets again
+# Route the marked nets and the moved drivers' nets again
 foreach driver $moved {
   puts "route_marker_eco: [$driver getName] placed at [$driver getLocation]"
   foreach iterm [$driver getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      odb::dbWire_destroy [$net getWire]
+      lappend rerouted $net
     }
   }
 }
+foreach net [lsort -unique $rerouted] {
+  odb::dbWire_destroy [$net getWire]
+}
 global_route -end_incremental
-detailed_route -output_drc $report -verbose 1
+if {[info exists ::all_args]} {
+  detailed_route {*}$::all_args
+} else {
+  detailed_route -output_drc $report -verbose 1
+}
