@@ -256,8 +256,22 @@ module dcp_cuckoo
     .search_code(stash_code)
   );
 
+`ifndef SYNTHESIS
+  // Check only after the first reset
+  // A reset that is still unknown at the first edges would otherwise fail them.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Insert checks
-  insert_into_full_queue: assert property (@(posedge clock) disable iff (reset || clear) !insert_valid || queue_free != 5'd0);
-  insert_into_full_table: assert property (@(posedge clock) disable iff (reset || clear) !insert_valid || !table_full);
+  insert_into_full_queue: assert property (@(posedge clock) disable iff (reset || clear || !checks_on) !insert_valid || queue_free != 5'd0);
+  insert_into_full_table: assert property (@(posedge clock) disable iff (reset || clear || !checks_on) !insert_valid || !table_full);
+`endif
 
 endmodule

@@ -102,8 +102,22 @@ module dcp_cuckoo_queue
 
   assign search_hit = |entry_match;
 
+`ifndef SYNTHESIS
+  // Check only after the first reset
+  // A reset that is still unknown at the first edges would otherwise fail them.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Occupancy checks
-  push_into_full: assert property (@(posedge clock) disable iff (reset || clear) !push || free != 5'd0);
-  pop_from_empty: assert property (@(posedge clock) disable iff (reset || clear) !pop || head_valid);
+  push_into_full: assert property (@(posedge clock) disable iff (reset || clear || !checks_on) !push || free != 5'd0);
+  pop_from_empty: assert property (@(posedge clock) disable iff (reset || clear || !checks_on) !pop || head_valid);
+`endif
 
 endmodule
