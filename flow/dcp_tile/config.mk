@@ -17,11 +17,14 @@ export CORNER = WC
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DFFLQNx* DFFASRHQNx1_* DHLx* DLLx*
 
-# Slice views, the abstract until the slice's own exist
-TILE_SLICE_VIEWS ?= $(TILE_BUILD)/abstract
+# Slice views from the routed slice
+TILE_SLICE_VIEWS ?= $(TILE_ROOT)/build/dcp_slice/views
 export TILE_SLICE_LEF = $(TILE_SLICE_VIEWS)/dcp_slice.lef
-export TILE_SLICE_SLOW_LIB = $(TILE_SLICE_VIEWS)/dcp_slice_slow.lib
-export TILE_SLICE_FAST_LIB = $(TILE_SLICE_VIEWS)/dcp_slice_fast.lib
+export TILE_SLICE_SLOW_LIB = $(TILE_SLICE_VIEWS)/dcp_slice_ss.lib
+export TILE_SLICE_FAST_LIB = $(TILE_SLICE_VIEWS)/dcp_slice_ff.lib
+export ADDITIONAL_GDS = $(TILE_ROOT)/build/dcp_slice/results/asap7/dcp_slice/base/6_final.gds
+# The slices' memories have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth.v
@@ -81,7 +84,14 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global route
 # Let the router finish with overflow, so that the congestion map shows where the spine is short.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -verbose
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_spine_cut.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_post_grt.tcl
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(TILE_SCRIPTS)/route_marker_eco.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/tile_pre_final_report.tcl

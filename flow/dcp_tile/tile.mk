@@ -4,7 +4,7 @@ TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TILE_BUILD := $(TILE_ROOT)/build/dcp_tile
 TILE_FLOW_BUILD := $(TILE_ROOT)/build/tile_flow
 TILE_CONFIG := $(TILE_ROOT)/flow/dcp_tile/config.mk
-TILE_THREADS ?= 4
+TILE_THREADS ?= 8
 TOOLS_DIR ?= $(TILE_ROOT)/tools
 include $(TOOLS_DIR)/tile_flow.mk
 
@@ -16,7 +16,9 @@ TILE_SOURCES := $(TILE_COMMON) $(shell sed -e 's/[#].*//' $(TILE_ROOT)/rtl/tile/
 TILE_ABSTRACT := $(TILE_BUILD)/abstract/dcp_slice.lef
 TILE_ORFS_RESULTS := $(TILE_FLOW_BUILD)/results/asap7/dcp_tile/base
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
-	WORK_HOME=$(TILE_FLOW_BUILD) NUM_CORES=$(TILE_THREADS)
+	WORK_HOME=$(TILE_FLOW_BUILD) NUM_CORES=$(TILE_THREADS) CTS_ARGS="$(TILE_CTS_ARGS)"
+TILE_SLICE_LEF := $(TILE_ROOT)/build/dcp_slice/views/dcp_slice.lef
+TILE_SLICE_GDS := $(TILE_ROOT)/build/dcp_slice/results/asap7/dcp_slice/base/6_final.gds
 
 # Stamp a stage's inputs by content, so that it runs again only when they change
 define tile_stamp
@@ -25,7 +27,7 @@ define tile_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: tile-abstract tile-synth tile-place tile-grt early-tile FORCE
+.PHONY: tile-abstract tile-synth tile-place tile-grt tile-route tile-views early-tile FORCE
 FORCE:
 
 # Slice abstract
@@ -45,9 +47,11 @@ $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
 	cd $(TILE_ROOT) && $(TILE_SYNTH) > $(TILE_BUILD)/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth.log; exit 1)
 	@grep -E "FLOW-04[0-2]" $(TILE_BUILD)/synth.log || true
 
-# Floorplan and placement
+# Floorplan and placement, on the routed slice's views
+TILE_SLICE_VIEW_FILES := $(addprefix $(TILE_ROOT)/build/dcp_slice/views/,dcp_slice.lef dcp_slice_ss.lib dcp_slice_ff.lib)
 tile-place: $(TILE_BUILD)/placed.def
-$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/synth.v $(TILE_CONFIG) $(TILE_HOOKS) $(TILE_CONSTRAINTS) FORCE
+$(TILE_SLICE_VIEW_FILES): slice-views
+$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/synth.v $(TILE_CONFIG) $(TILE_HOOKS) $(TILE_CONSTRAINTS) $(TILE_SLICE_VIEW_FILES) FORCE
 	$(call tile_stamp,$(TILE_SPINE))
 $(TILE_BUILD)/placed.def: $(TILE_BUILD)/place.stamp
 	@echo "tile: floorplan and placement, logs in $(TILE_FLOW_BUILD)/logs"
@@ -57,21 +61,62 @@ $(TILE_BUILD)/placed.def: $(TILE_BUILD)/place.stamp
 		TILE_BUILD=$(TILE_BUILD) TILE_FUNC_SDC=$(TILE_ROOT)/constraints/dcp_tile_func.sdc > /dev/null
 	@grep "^tile_place_report" $(TILE_FLOW_BUILD)/logs/asap7/dcp_tile/base/3_place_report.log
 
-# Clock tree and global route
-tile-grt: $(TILE_BUILD)/grt.def
-$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/placed.def FORCE
-	$(call tile_stamp)
-$(TILE_BUILD)/grt.def: $(TILE_BUILD)/grt.stamp
-	@echo "tile: clock tree and global route"
-	rm -f $(TILE_ORFS_RESULTS)/4_* $(TILE_ORFS_RESULTS)/5_*
-	$(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) grt
-	@grep -h "^tile_spine_cut\|GRT-9010\|GRT-9011" $(TILE_FLOW_BUILD)/logs/asap7/dcp_tile/base/5_1_grt.log
-	cd $(TILE_ROOT) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_PLATFORM) TILE_BUILD=$(TILE_BUILD) \
-		TILE_PICTURES=$(TILE_FLOW_BUILD) TILE_IMAGE=placed TILE_DEF=$(TILE_BUILD)/placed.def \
-		openroad -no_splash -gui -exit $(TILE_ROOT)/flow/scripts/tile_pictures.tcl > $(TILE_FLOW_BUILD)/placed.log 2>&1
-	@grep -h "^tile_pictures" $(TILE_FLOW_BUILD)/placed.log
-	python3 $(TILE_ROOT)/flow/dcp_tile/congestion_map.py $(TILE_BUILD)/congestion.csv $(TILE_BUILD)/grt.def \
-		$(TILE_FLOW_BUILD)/congestion.png
+# Clock tree and global route, with the congestion map
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_SETTINGS := $(TILE_CONFIG) $(TILE_HOOKS) $(TILE_CONSTRAINTS) $(TOOLS_DIR)/tile_flow.mk
+TILE_LOGS := $(TILE_FLOW_BUILD)/logs/asap7/dcp_tile/base
+tile-grt: tile-place
+	@$(STAGE) tile_4_cts $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/3_place.odb $(TILE_ORFS_RESULTS)/3_place.sdc $(TILE_SETTINGS)" \
+	  "$(TILE_ORFS_RESULTS)/4_cts.odb $(TILE_ORFS_RESULTS)/4_cts.sdc" \
+	  $(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) do-4_1_cts do-4_cts
+	@$(STAGE) tile_5_1_grt $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/4_cts.odb $(TILE_ORFS_RESULTS)/4_cts.sdc $(TILE_SETTINGS)" \
+	  "$(TILE_ORFS_RESULTS)/5_1_grt.odb $(TILE_ORFS_RESULTS)/5_1_grt.sdc" \
+	  $(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) do-5_1_grt
+	@grep -h "^tile_spine_cut\|GRT-9010\|GRT-9011" $(TILE_LOGS)/5_1_grt.log || true
+	@$(STAGE) tile_congestion $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/5_1_grt.odb $(TILE_ROOT)/flow/dcp_tile/congestion_map.py" \
+	  "$(TILE_FLOW_BUILD)/congestion.png" \
+	  python3 $(TILE_ROOT)/flow/dcp_tile/congestion_map.py $(TILE_BUILD)/congestion.csv $(TILE_BUILD)/grt.def \
+	    $(TILE_FLOW_BUILD)/congestion.png
+
+# Detailed route, fill, reports and GDS with the slices merged
+tile-route: tile-grt
+	@$(STAGE) tile_5_2_route $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/5_1_grt.odb $(TILE_ORFS_RESULTS)/5_1_grt.sdc $(TILE_SETTINGS) flow/scripts/route_marker_eco.tcl" \
+	  "$(TILE_ORFS_RESULTS)/5_2_route.odb" \
+	  $(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) do-5_2_route
+	@$(STAGE) tile_5_3_fillcell $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/5_2_route.odb $(TILE_SETTINGS)" \
+	  "$(TILE_ORFS_RESULTS)/5_route.odb $(TILE_ORFS_RESULTS)/5_route.sdc" \
+	  $(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(STAGE) tile_6_final $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/5_route.odb $(TILE_ORFS_RESULTS)/5_route.sdc $(TILE_SETTINGS)" \
+	  "$(TILE_ORFS_RESULTS)/6_final.odb $(TILE_ORFS_RESULTS)/6_final.def $(TILE_ORFS_RESULTS)/6_final.v \
+	   $(TILE_ORFS_RESULTS)/6_final.sdc" \
+	  $(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@$(STAGE) tile_6_gds $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/6_final.def $(TILE_SETTINGS) $(TILE_SLICE_GDS)" "$(TILE_ORFS_RESULTS)/6_final.gds" \
+	  $(TILE_ORFS) TILE_BUILD=$(TILE_BUILD) do-gds
+	@$(STAGE) tile_6_picture $(TILE_STAMPS) \
+	  "$(TILE_ORFS_RESULTS)/6_final.def $(TILE_ROOT)/flow/scripts/tile_pictures.tcl" "$(TILE_FLOW_BUILD)/routed.png" \
+	  env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_PLATFORM) TILE_SLICE_LEF=$(TILE_SLICE_LEF) \
+	    TILE_PICTURES=$(TILE_FLOW_BUILD) TILE_IMAGE=routed TILE_DEF=$(TILE_ORFS_RESULTS)/6_final.def \
+	    openroad -no_splash -gui -exit $(TILE_ROOT)/flow/scripts/tile_pictures.tcl
+
+# Hand-off views: LEF, netlist, and a Liberty view and SPEF for each corner, each corner in a session of its own
+TILE_VIEWS := $(TILE_BUILD)/views
+tile-views: tile-route
+	@for corner in ss tt ff; do \
+	  $(STAGE) tile_views_$$corner $(TILE_STAMPS) \
+	    "$(TILE_ORFS_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) $(TILE_SLICE_VIEW_FILES)" \
+	    "$(TILE_VIEWS)/dcp_tile_$$corner.lib" \
+	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	      TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_VIEWS) TILE_FUNC_SDC=$(TILE_ROOT)/constraints/dcp_tile_func.sdc \
+	    || exit 1; \
+	done
+	test -s $(TILE_VIEWS)/dcp_tile.lef
 
 # Early sign-off on the synthesized netlist
 early-tile: $(TILE_BUILD)/synth.v

@@ -14,18 +14,33 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+
+# Bump columns on M9
+# The bumps stand on a 50 um grid from (22, 23.5) um of the die, VDD in the
+# even columns and VSS in the odd ones. Each column gets five straps of its
+# own net under its 16 um pads, so each rail's straps repeat every 100 um,
+# and M8 carries the current across to them.
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach {net first} {VDD 22.0 VSS 72.0} {
+  foreach shift {-4.8 -2.4 0.0 2.4 4.8} {
+    set offset [expr {$first + $shift - 0.8 - $core_x}]
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 100.0 -offset $offset -nets $net
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Space the cuts above M6, whose default arrays break the via spacing rules.
-# On the stacks from M5 the pitch goes on M6 and M7 only, because a cut pitch
-# for the whole stack leaves no room for a via on the 0.12 um M5 straps.
-add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+# On the stacks from M5 the cuts are split on M6 and M7 only, because a cut
+# pitch for the whole stack leaves no room for a via on the 0.12 um M5
+# straps. At a split pitch of 0.078 um the metal pieces of the cuts stand
+# 8 nm apart, which the router's checker finds 620,000 times; at 0.16 um
+# it finds none.
+add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.16 M7 0.16}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # Each slice brings its grid up to M5 straps, which the mesh joins from M8.
 define_pdn_grid -name slice -macro -cells dcp_slice -voltage_domains CORE -halo 0
-add_pdn_connect -grid slice -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+add_pdn_connect -grid slice -layers {M5 M8} -split_cuts {M6 0.16 M7 0.16}
 

@@ -1,14 +1,13 @@
 # Tile pictures
 
 set platform $::env(PLATFORM_DIR)
-set build $::env(TILE_BUILD)
 set pictures $::env(TILE_PICTURES)
 file mkdir $pictures
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach library [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
   read_lef $library
 }
-read_lef $build/abstract/dcp_slice.lef
+read_lef $::env(TILE_SLICE_LEF)
 read_def $::env(TILE_DEF)
 
 # Give the area, since the offscreen view has none of its own

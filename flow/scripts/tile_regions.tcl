@@ -68,9 +68,13 @@ proc make_region {block name x0 y0 x1 y1 insts} {
 # Pass-through stages against the west and east pins
 # Each stage is sized for half density, as its 513 wires fan in from one edge.
 # A strip between the pins and the fence stays free for the port and hold
-# buffers, which join no group and so cannot enter the fence.
+# buffers, which join no group and so cannot enter the fence. The input side
+# needs about 40 ps of hold delay on each of its 513 wires at FF, because the
+# clock's 5% derate on about 290 ps of latency has no common path to credit
+# against an input delay, so the strip holds a port buffer and two or three
+# delay cells a wire.
 set stage_density 0.5
-set buffer_strip 4.32
+set buffer_strip 8.64
 set stage_width [expr {max(4.0, [dict get $areas pt_stage1] / ($spine_height * $stage_density))}]
 set west [expr {$core_x + $buffer_strip}]
 make_region $block pt_stage1 $west $spine_bottom [expr {$west + $stage_width}] $spine_top [dict get $members pt_stage1]

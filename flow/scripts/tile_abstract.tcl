@@ -1,0 +1,36 @@
+# Tile abstract views
+
+set corner $::env(TILE_VIEW_CORNER)
+set views $::env(TILE_VIEWS)
+file mkdir $views
+
+# Read one corner's libraries, the slices' view of that corner among them
+set libraries [dict get [dict create \
+  ss $::env(WC_NLDM_LIB_FILES) tt $::env(TC_NLDM_LIB_FILES) ff $::env(BC_NLDM_LIB_FILES)] $corner]
+foreach library [concat $libraries [file dirname $::env(TILE_SLICE_LEF)]/dcp_slice_$corner.lib] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The port driver would enter every arc of the model, so the inputs are
+# driven ideally once the functional constraints are read.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_FUNC_SDC)
+set_drive 0 [all_inputs]
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/dcp_tile_$corner.spef
+read_spef $views/dcp_tile_$corner.spef
+
+# Write the timing model, and the LEF once
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name dcp_tile_$corner $views/dcp_tile_$corner.lib
+puts "tile_abstract: $views/dcp_tile_$corner.lib"
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/dcp_tile.lef
+  write_verilog $views/dcp_tile.v
+  puts "tile_abstract: $views/dcp_tile.lef and dcp_tile.v"
+}
