@@ -1,11 +1,10 @@
 # Tile clock crossings
 
-# Resets
-# Both resets are asynchronous inputs. Bound every path from them, to the
-# synchronizers and to the registers' address-phase hold, to one core period,
-# and drop their hold checks, which no edge of ours defines.
-set_max_delay 937 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# Core reset
+# It is asynchronous. Bound every path from it to one core period, and drop
+# its hold checks, which no edge of ours defines.
+set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # Handshakes and held buses
 # Each request and acknowledge enters the other domain at a dcp_sync first

@@ -54,9 +54,15 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
+# Fabric reset
+# Its release is synchronous to fabric_clk, and the slave reads the pin as
+# data besides its synchronizer, so it is timed as a fabric_clk input.
+set_input_delay {*}$fabric_outside -max 375 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+
 # Scan ports
-# Chains 0 to 38 shift on core_clk and chain 39 on fabric_clk. The resets get
-# no port delay, since the crossing bounds cover every path from them.
+# Chains 0 to 38 shift on core_clk and chain 39 on fabric_clk. The core reset
+# gets no port delay, since the crossing bound covers every path from it.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {

@@ -37,7 +37,7 @@ set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Fabric domain ports, with chain 39
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[39]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[39]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[39]}]
 set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs

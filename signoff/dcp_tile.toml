@@ -34,6 +34,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
 
+# Ports that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are served as single transfers and the protection bits are ignored, and htrans[1] alone tells a transfer from an idle or busy cycle (interface, Tile ports)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "no register is wider than 20 bits, and writes to reserved bits are ignored (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "key_data[52]", "key_data[53]", "key_data[54]", "key_data[55]", "key_data[56]", "key_data[57]",
+  "key_data[58]", "key_data[59]", "key_data[60]", "key_data[61]", "key_data[62]", "key_data[116]",
+  "key_data[117]", "key_data[118]", "key_data[119]", "key_data[120]", "key_data[121]", "key_data[122]",
+  "key_data[123]", "key_data[124]", "key_data[125]", "key_data[126]", "key_data[180]", "key_data[181]",
+  "key_data[182]", "key_data[183]", "key_data[184]", "key_data[185]", "key_data[186]", "key_data[187]",
+  "key_data[188]", "key_data[189]", "key_data[190]", "key_data[244]", "key_data[245]", "key_data[246]",
+  "key_data[247]", "key_data[248]", "key_data[249]", "key_data[250]", "key_data[251]", "key_data[252]",
+  "key_data[253]", "key_data[254]", "key_data[308]", "key_data[309]", "key_data[310]", "key_data[311]",
+  "key_data[312]", "key_data[313]", "key_data[314]", "key_data[315]", "key_data[316]", "key_data[317]",
+  "key_data[318]", "key_data[372]", "key_data[373]", "key_data[374]", "key_data[375]", "key_data[376]",
+  "key_data[377]", "key_data[378]", "key_data[379]", "key_data[380]", "key_data[381]", "key_data[382]",
+  "key_data[436]", "key_data[437]", "key_data[438]", "key_data[439]", "key_data[440]", "key_data[441]",
+  "key_data[442]", "key_data[443]", "key_data[444]", "key_data[445]", "key_data[446]", "key_data[500]",
+  "key_data[501]", "key_data[502]", "key_data[503]", "key_data[504]", "key_data[505]", "key_data[506]",
+  "key_data[507]", "key_data[508]", "key_data[509]", "key_data[510]",
+]
+reason = "the flags field, bits 62:52 of each key word, is ignored (interface, Key and code links)"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "code_data[60]", "code_data[61]", "code_data[124]", "code_data[125]", "code_data[188]", "code_data[189]",
+  "code_data[252]", "code_data[253]", "code_data[316]", "code_data[317]", "code_data[380]", "code_data[381]",
+  "code_data[444]", "code_data[445]", "code_data[508]", "code_data[509]",
+]
+reason = "bits 61:60 of each output word are always 0 (interface, Key and code links)"
+
 # Clock-domain crossings of the bundle handshakes and the core reset
 [[crossing]]
 scheme = "synchroniser"
@@ -49,5 +93,5 @@ reason = "each bundle bus is held from before its request rises until its acknow
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset is released through the two-flop synchronizer u_core_reset_sync"
+modes = ["func", "shift"]
+reason = "the core reset is released through the two-flop synchronizer u_core_reset_sync, in shift mode too, as scan has no reset bypass"

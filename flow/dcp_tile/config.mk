@@ -76,6 +76,11 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# The placement's slack moves by 40 ps and more with small changes of its
+# inputs. Of the draws 11, 12 and 13, tried to global route on the RTL of
+# RTL freeze, 13 left the least miss (-27.3 ps against -34.7 and -27.7, and
+# -73.9 with the default draw).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 13
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

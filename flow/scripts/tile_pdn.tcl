@@ -17,13 +17,14 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2
 
 # Bump columns on M9
 # The bumps stand on a 50 um grid from (22, 23.5) um of the die, VDD in the
-# even columns and VSS in the odd ones. Each column gets five straps of its
+# even columns and VSS in the odd ones. Each column gets three straps of its
 # own net under its 16 um pads, so each rail's straps repeat every 100 um,
-# and M8 carries the current across to them.
+# and M8 carries the current across to them. The offset gives a strap's
+# centre, and straps 2.4 um apart were dropped, so they stand 4.8 um apart.
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 foreach {net first} {VDD 22.0 VSS 72.0} {
-  foreach shift {-4.8 -2.4 0.0 2.4 4.8} {
-    set offset [expr {$first + $shift - 0.8 - $core_x}]
+  foreach shift {-4.8 0.0 4.8} {
+    set offset [expr {$first + $shift - $core_x}]
     add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 100.0 -offset $offset -nets $net
   }
 }

@@ -103,14 +103,24 @@ module dcp_cuckoo_queue
   assign search_hit = |entry_match;
 
 `ifndef SYNTHESIS
-  // Check only after the first reset
-  // A reset that is still unknown at the first edges would otherwise fail them.
-  logic checks_on;
+  // Check only after a reset of 8 cycles or more
+  // At power-up the reset can be unknown, or pulse for a cycle or two from
+  // the random state of its synchronizer, and neither starts the checks.
+  logic       checks_on;
+  logic [3:0] reset_cycles;
 
   initial checks_on = 1'b0;
+  initial reset_cycles = 4'd0;
 
   always @(posedge clock) begin
     if (reset) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+    end else begin
+      reset_cycles <= 4'd0;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_on <= 1'b1;
     end
   end
