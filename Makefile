@@ -253,3 +253,10 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# The tile's picture in the README, at 0.5 um a pixel
+.PHONY: doc-pictures
+doc-pictures: tile-route
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS="$(ROOT)/$(SLICE_VIEWS)/dcp_slice.lef" DEF_FILE=$(ROOT)/$(BUILD)/tile_flow/results/asap7/dcp_tile/base/6_final.def \
+	  IMAGE_FILE=$(ROOT)/doc/images/tile_routed.png openroad -no_splash -gui -exit flow/scripts/doc_picture.tcl

@@ -42,6 +42,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # Each slice brings its grid up to M5 straps, which the mesh joins from M8.
-define_pdn_grid -name slice -macro -cells dcp_slice -voltage_domains CORE -halo 0
+# The spine's M5 straps stop 0.9 um short of the slices' pin edges, where a
+# strap left the pins beside it reachable only on M6 and the router shorted
+# two of them. They still cross the last rail of the spine's rows.
+define_pdn_grid -name slice -macro -cells dcp_slice -voltage_domains CORE -halo {0 0.9 0 0.9}
 add_pdn_connect -grid slice -layers {M5 M8} -split_cuts {M6 0.16 M7 0.16}
 
