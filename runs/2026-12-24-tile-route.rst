@@ -82,11 +82,25 @@ the grid alone::
     none          0          212 (the slices left unjoined)
     0.16 um       0          31,240
 
-The stacks are now split at 0.16 um. The route of the current layout ends
-with 8 markers on M6 at two spots where the north slices' M5 pins stand
-0.096 um apart (x = 306.3 and 425.1 um, y = 155.52 um). Moving the drivers in
-front of the pins and routing the marked nets again did not clear them, nor
-did keeping the second route off the marked spots, which left 26.
+The stacks are now split at 0.16 um. The routes then ended with 5 to 8
+markers on M6, and at the next draw with two shorts, always at the same two
+spots of the north slices' pin rows (x = 306.3 and 425.1 um, y = 155.52 um).
+A spine M5 strap ran up to the pin row there, so the pins beside it could be
+reached only on M6. Moving the drivers in front of the pins and routing the
+marked nets again did not clear them, nor did keeping the second route off
+the marked spots (26 markers). The spine's M5 straps now stop 0.9 um short
+of the slices' pin edges, still crossing the last rail of the spine's rows,
+and the route ends with no marker.
+
+Placement draw
+--------------
+
+The RTL of RTL freeze and the timed ``fabric_rst_n`` changed the synthesized
+netlist a little, and the placed slack fell from +7.5 ps to -29.4 ps, with
+-73.9 ps after repair on the global route. The slack moves by 40 ps and more
+with such changes, so three placement draws were taken to global route with
+the same settings (-34.7, -27.7 and -27.3 ps), and draw 13 was kept. With the
+straps stopped short of the pin rows the same draw gave -14.8 ps there.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +121,22 @@ did keeping the second route off the marked spots, which left 26.
      - +4.4
      - +7.0
      - 502 before repair
-   * - routed, extracted
+   * - routed, extracted (draw of the first sign-off run)
      - +18.9
      - +0.1
      - 406
+   * - placed, draw 13, straps short of the pin rows
+     - -29.0
+     - +4.1
+     -
+   * - global route, after repair
+     - -14.8
+     - +9.5
+     -
+   * - routed, extracted (current layout)
+     - -10.3
+     - -0.7
+     - 425
 
 Not checked
 -----------

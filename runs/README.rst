@@ -105,10 +105,57 @@ route of the placed design. Area is that of the placed cells and macros.
      - 1 edge, 1 track
      - 0
      - 6,649
+   * - 2026-12-24 d
+     - as c, hold margin 20 ps, router markers repaired
+     - routed, sign-off
+     - +57.3 (sign-off)
+     - 0
+     - +15.3 (sign-off)
+     - not kept
+     - 0
+     - 6,866
+   * - 2026-12-24 e
+     - as d, M5 straps every 2.7 um
+     - routed, sign-off
+     - +49.5 (sign-off)
+     - 0
+     - +15.9 (sign-off)
+     - not kept
+     - 0
+     - 6,899
+   * - 2026-12-24 tile a
+     - tile on the slice's views, RVT clock tree
+     - clock tree
+     - -52.8
+     - -1,562
+     - +10.0
+     - not run
+     - not run
+     - 15,018 of top cells
+   * - 2026-12-24 tile b
+     - as a, LVT tree, hold then setup by sizing, 10% reserve on M4 to M7
+     - routed, sign-off
+     - +22.4 (sign-off)
+     - 0
+     - -2.7 (sign-off)
+     - 18 tracks
+     - 8 (M6, two spots)
+     - 15,018 of top cells
+   * - 2026-12-24 tile c
+     - as b on the RTL of RTL freeze, placement draw 13
+     - routed
+     - see the sign-off row
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Run 2026-12-24 c is the current layout, and 2026-12-23 c its floorplan.
-Runs 2026-12-23 a to e are recorded in *Slice placement, first runs*, and runs
-2026-12-24 a to c in *Slice clock tree and routing*. Routed runs are timed on
+Run 2026-12-24 e is the slice's current layout, and 2026-12-23 c its
+floorplan. Runs 2026-12-23 a to e are recorded in *Slice placement, first
+runs*, runs 2026-12-24 a to c in *Slice clock tree and routing*, runs d and e
+in the commit messages that made them and in ``runs/signoff.csv``, and the
+tile runs in *Tile clock tree, routing and GDS*. Routed runs are timed on
 extracted parasitics with propagated clocks. Their overflow is that of the
 flow's global route after its last repair, DRC is the router's count, and area
 includes the clock tree and the repair buffers.

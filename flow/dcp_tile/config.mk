@@ -96,7 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_post_grt.tcl
 
 # Detailed route
-export POST_DETAIL_ROUTE_TCL = $(TILE_SCRIPTS)/route_marker_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_post_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/tile_pre_final_report.tcl
