@@ -12,41 +12,48 @@ between dictionary and plain encoding from the merged distinct-count estimates,
 carries a 513-bit pass-through bus in two register stages and holds the
 AHB-Lite registers on the fabric clock.
 
-The design is **not signed off**. The state of each target is in the table
-below and every open item is listed in `signoff/pending`.
+The design is **not signed off**. The slice `dcp_slice` gives SIGNOFF PASS
+(28 checks) on the RTL of commit `f338905`. The tile `dcp_tile` is routed to
+GDS with no router marker (commit `47bd852`), but its layout has not had a
+whole sign-off run yet; the items known to fail stand in `signoff/pending`
+and in the open items below.
 
-![Routed dcp_slice](doc/images/slice_routed.png)
+The RTL is frozen at commit `f338905`. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+![Routed dcp_tile](doc/images/tile_routed.png)
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`. The slice's sign-off figures
-come from the full run of the routed slice on the RTL of commit `657f962`
-(`runs/2026-12-24-slice-route.rst`); the RTL change after it rewrites the
-filter and sketch write-back without changing the logic, and CI's bench
-passes on it. The tile is placed and globally routed only, on an abstract of
-the slice, so its layout figures are estimates. Figures that rest on the
-SRAMs' typical-only views are estimates too.
+Slice figures come from its full sign-off run on commit `f338905` (SIGNOFF
+PASS, recorded in `runs/signoff.csv`). Tile timing comes from the flow's own
+extraction of the layout of commit `47bd852`, and the tile's other figures
+from its first full sign-off run on the layout before it (commit `fb04ec5`),
+as `runs/2026-12-24-tile-route.rst` records; they are not signed off. Memory timing and power rest on the
+SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice signed-off timing +63.3 ps (routed, extracted); tile placed +13.0 ps, +12.5 ps after its clock tree | slice sign-off; runs: tile grt |
-| hold at FF, 8 ps uncertainty | met | slice +3.3 ps at sign-off (4,306 hold buffers); tile pass-through stage 1 42 to 64 ps short after its tree | slice sign-off; runs |
+| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice +49.5 ps; tile -3.4 ps (flow, after post-route repair; +22.4 ps at sign-off of the earlier layout) | sign-off |
+| hold at SS and FF, 8 ps uncertainty | met | slice +15.9 ps at FF; tile +9.9 ps at FF (flow; -2.7 ps at one endpoint at sign-off of the earlier layout) | sign-off |
 | keys per cycle, uniform keys | 6.0 or more | 6.38 (workload run); cycle model 6.41 | bench `keys_per_cycle` |
 | key-in to code-out without contention | 14 cycles or fewer | 11 cycles; 18 with eight keys of a beat in one slice | bench `key_to_code_cycles`, `contention_cycles` |
-| SRAM macros | 72, no 256x64 single-port | 72 (9 a slice); `make check-withdrawn` passes | slice netlist, platform copy |
-| slice cells | about 24,000 | 17,776 at an eviction-queue depth of 16 (19,468 at 24) | slice synthesis |
-| top cells | 18,000 (requirements), 36,000 (locked plan) | 61,270 | tile synthesis |
-| whole tile | about 210,000 cells | about 203,500 (61,270 + 8 x 17,776) | synthesis |
-| outline | about 2:1 | 493.78 x 254.34 um die, 1.94:1 | tile floorplan |
-| channels between slices | 12 um at most | 8.21 um; spine 56.7 um | tile floorplan |
-| slice utilization | 52% at RTL freeze | 52.1% synthesized, 56.7% placed | slice floorplan |
-| SLVT share | 35% of cells at most | slice 5.5% | slice placement |
-| layers | slices M1 to M5, top to M7, power M8 and M9 | slice M1 to M5 (`make check-floorplan`); tile signals to M7 at global route | flow settings |
-| pins | key and code north, pass-through west and east, AHB south | as specified in both floorplans | `make check-floorplan`, tile floorplan |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.67% (4.7 mV at 73.4 mW); tile not run | slice sign-off |
-| scan | full scan, one clock a chain | slice 4 chains, tile 8 top chains, stitched after placement; no shift simulation yet | flow logs |
-| equivalence | placed netlist equal to RTL | slice: placed netlist equivalent (`make slice-equiv`); routed netlist passes sign-off's equiv and rtl | `make slice-equiv`, slice sign-off |
-| sign-off | SIGNOFF PASS at every level | slice: 27 checks pass, `record` fails (no recorded row yet); tile: not run in full, `--early` passes all that it judges | slice sign-off, `make ci` |
+| SRAM macros | 72, no 256x64 single-port | 72 (9 a slice); the withdrawn shape named in no result | `make check-withdrawn`, `make check-withdrawn-all` |
+| slice cells | about 24,000 | 17,807 synthesized at an eviction-queue depth of 16, 27,455 placed | slice sign-off |
+| top cells | 18,000 (requirements), 36,000 (locked plan) | 61,023 (miss, in `signoff/pending`) | tile sign-off `size` |
+| whole tile | about 210,000 cells | about 203,500 synthesized (61,262 + 8 x 17,807) | synthesis |
+| outline | about 2:1 | 493.78 x 254.34 um, 1.94:1 | tile floorplan, specification (Floorplan) |
+| channels between slices | 12 um at most | 8.208 um; spine 56.7 um | tile floorplan |
+| slice utilization | 52% at RTL freeze | 52.1% synthesized, 63.3% routed | slice floorplan, sign-off |
+| SLVT share | 35% of cells at most | slice 1.4%; tile none (LVT and RVT only) | `make check-slvt` |
+| layers | slices M1 to M5, top to M7, power M8 and M9 | as specified | sign-off `routing` |
+| pins | key and code north, pass-through west and east, AHB south | as specified | `make check-floorplan`, tile floorplan |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.37%; tile not judged yet (the earlier run's bump sources missed the straps) | sign-off `ir` |
+| clock skew, port skew, clock-pin slew | 30 ps, 47 ps window, 60 ps | slice 13.3 ps, 7.4 ps, 35.4 ps; tile passed on the earlier layout, not yet run on the current one | sign-off `clocks` |
+| scan | full scan, one clock a chain | slice 4 chains (1,234 or 1,235 flops) shift in simulation on the routed netlist; tile 8 top chains and 32 through the slices shift on the placed netlist | `make sim-scan-slice sim-scan-tile` |
+| equivalence, RTL | final netlist equal to RTL | slice passes `equiv` and `rtl`; the tile passed both on the earlier layout | sign-off |
+| coverage, mutants | 90% lines and branches, 85% of mutants | tile 99.7% and 99.5%, 29 of 30 (the last proved equivalent by reasoning); slice 100%, 28 of 30 | sign-off, CI |
+| sign-off | SIGNOFF PASS at every level | slice PASS; tile not yet run on its current layout | `make signoff` |
 
 ## Documents
 
@@ -85,41 +92,63 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run --only lock,design,bench` at both levels, with the
-mutant check at the tile level (its draw covers the slice's modules too), the slice
-flow through global placement, the equivalence check of the placed slice
-netlist against the RTL, `signoff run --early` at both levels, the floorplan and
-scan check, and the check that no result names the withdrawn memory.
+coverage and mutant checks at the tile level (their draw covers the slice's
+modules too), the slice flow through global placement, the equivalence check
+of the placed slice netlist against the RTL, `signoff run --early` at both
+levels, the floorplan and scan check, and the check that no result names the
+withdrawn memory.
 
-Other targets: `make slice-place` and `make tile-place` (flows through
-placement), `make tile-grt` (global route of the tile with its congestion
-map), `make setup` (the run-time platform copy without the withdrawn
-`fakeram_256x64`). Results go to `build/`, which you can make a link to a
-scratch disk. Every stage runs again when the content of its inputs changes.
+`make signoff` rebuilds every level from the checkout to GDS, runs the full
+sign-off of the slice and then the tile, and the project's own checks: flat
+timing of the tile with each slice's netlist and SPEF under its instance
+(`check-flat-timing`), the clock tree (`check-clock-tree`), the SLVT share,
+outline and channels, slice utilization, the withdrawn memory in every
+result, the scan shift simulation through every chain of both routed
+netlists and the four-state simulation in which no control output is unknown
+after reset (`sim-scan-slice`, `sim-scan-tile`, `sim-xcheck`), and the
+self-tests that show each of these checks failing on a bad input
+(`gatesim-selftest`, `checks-selftest`). It takes about two hours.
+
+Other targets: `make slice-route slice-views` (the slice to GDS and its LEF,
+Liberty and SPEF for each corner), `make tile-route tile-views` (the tile to
+GDS and its hand-off views), `make setup` (the run-time platform copy without
+the withdrawn `fakeram_256x64`). Results go to `build/`, which you can make a
+link to a scratch disk. Every stage runs again when the content of its inputs
+changes.
 
 ## Open items
 
-These are not met or not yet run. Each failing sign-off item also stands in
-`signoff/pending` with its figure.
+These are not met or not yet run. Each known failing sign-off item also
+stands in `signoff/pending` with its figure.
 
-- The slice is routed to GDS with its abstract, and its full sign-off fails
-  only `record`: a run with `--record` (about 75 minutes) must still write
-  its row. Its hold margin at FF is 3.3 ps, and flat timing in the tile may
-  be 4 to 6 ps worse. Its SRAM power reads 64.6 mW against the
-  specification's 23 mW a slice, not yet traced.
-- The tile is not routed. Its build on the slice's own views, routing, GDS,
-  IR drop, DRC, LVS and a full sign-off are the next work.
-- The top is 61,270 cells against the 36,000 of the locked plan (54,000
+- The tile's current layout (commit `47bd852`) needs its whole sign-off run
+  with `--record` (about an hour), and then `make signoff`'s own checks on
+  it: flat timing, the clock tree, the withdrawn memory in every result and
+  the shift simulation of the routed netlist. Its first run, on the layout
+  before the last three fixes, failed gatesim (fixed in the RTL's
+  assertions), structure and crossings (fixed in the configuration and the
+  SDC), ir (bump sources off the M9 straps, fixed), routing and drc (two
+  spots of M6 markers at the north slices' pin rows, fixed), one hold
+  endpoint by 2.7 ps and 8 pins over the slew limit (repaired after the
+  route since), levels and record.
+- The tile's own timing after its post-route repair misses setup by 3.4 ps
+  at the merge's clock-gate enables from `code_ready`, whose gates see the
+  clock about 100 ps before their registers. The placement's slack moves by
+  40 ps and more between draws (`runs/2026-12-24-tile-route.rst`).
+- The top is 61,023 cells against the 36,000 of the locked plan (54,000
   allowed by the size check) and the 18,000 of the requirements. The
   three-wide request FIFOs and result queues, the merge and the pass-through
   need them, so the locked planned size misstates what the required
   structures take. No function was cut.
-- The eviction-queue depth stays at 16 (17,776 cells). Depth 24 (19,468) is
-  nearest the slice's planned 24,000, but the equivalence proof of its placed
-  netlist ended undecided (`runs/2026-12-23-slice-depth.rst`).
-- Hold at the tile's west pass-through stage is 42 to 64 ps short after the
-  clock tree, and the stage's registers sit outside the port-skew window.
-- The mutant check catches 23 of 30 mutants over all modules (85% needed)
-  and passes in control logic; the survivors need better tests.
-- Coverage is not yet in CI, and the scan shift simulation, the four-state
-  simulation, flat timing across the hierarchy and the other own checks of
-  the specification's targets are not written yet.
+- The top's registers see the clock 400 to 449 ps after the pin at SS in the
+  flow's reading, wider than the 30 ps that the specification's tree is
+  built to; sign-off's port-skew window passed on the earlier layout.
+- The memories' instances draw 41.6 mW of the slice's 73.8 mW (2.9 mW a
+  single-port, 5.9 mW a 1R1W, nearly all internal power at the clock pin)
+  against the budget of 2.0 and 3.0 mW; the rest of sign-off's 64.6 mW
+  memory figure is not traced. The slice's IR drop (0.37%) passes with them.
+- The eviction-queue depth stays at 16. Depth 24 is nearest the slice's
+  planned 24,000 cells, but the equivalence proof of its placed netlist ended
+  undecided (`runs/2026-12-23-slice-depth.rst`).
+- Two mutants survive in the tile's draw, and are equivalent by reasoning
+  (`tests/cases/faults/README.rst`): no specified output can see them.
