@@ -37,12 +37,20 @@ set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Fabric domain ports, with chain 39
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[39]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[39]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[39]}]
 set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# Fabric reset
+# Its release is synchronous to fabric_clk and its synchronizer's first stage
+# is a crossing input, so it keeps the port budget of the functional mode,
+# which the crossing bound then holds: the 2,000 ps of the other shift inputs
+# would stand outside that bound.
+set_input_delay {*}$fabric_outside -max 375 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 
 # Crossings
 source [file join [file dirname [info script]] dcp_tile_crossings.sdc]

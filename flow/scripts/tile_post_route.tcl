@@ -21,8 +21,24 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# The core reset reaches its synchronizer's first stage straight from the
+# port, which leaves the port's load to the register; a buffer takes it.
+set reset_net [$block findNet core_rst_n]
+set reset_load [[lindex [$reset_net getITerms] 0] getInst]
+if {![string match BUF* [[$reset_load getMaster] getName]]} {
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net core_rst_n
+  puts "tile_post_route: buffered core_rst_n"
+}
+
 repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 0 -sequence {size} -verbose
+puts [format "tile_post_route: after sizing, setup %.1f ps at slow" [worst_slack -max -corner slow]]
+# Sizing leaves the merge's clock-gate enables from code_ready a few ps
+# short: the last gate before each is an OAI21x1, the largest of its kind,
+# driving a long wire into the gate's enable with a 172 ps slew, which also
+# raises the gate's setup time to 64 ps. Buffers and threshold swaps mend it.
+repair_timing -setup -setup_margin 5 -sequence {size vt_swap buffer} -verbose
 detailed_placement
 
 # Route the nets of every added or resized cell again
