@@ -44,13 +44,12 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# Fabric reset
-# Its release is synchronous to fabric_clk and its synchronizer's first stage
-# is a crossing input, so it keeps the port budget of the functional mode,
-# which the crossing bound then holds: the 2,000 ps of the other shift inputs
-# would stand outside that bound.
-set_input_delay {*}$fabric_outside -max 375 [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
-
 # Crossings
 source [file join [file dirname [info script]] dcp_tile_crossings.sdc]
+
+# Fabric reset
+# As the core reset, it gets no port delay in this mode, and the crossing
+# bound alone times it. The 2,000 ps budget of the other shift inputs would
+# stand inside that 937 ps bound (-1,364 ps at sign-off); the functional mode
+# times the pin as a fabric_clk input with 375 ps.
+set_max_delay 937 -ignore_clock_latency -from [get_ports fabric_rst_n]
