@@ -142,14 +142,23 @@ route of the placed design. Area is that of the placed cells and macros.
      - 8 (M6, two spots)
      - 15,018 of top cells
    * - 2026-12-24 tile c
-     - as b on the RTL of RTL freeze, placement draw 13
-     - routed
-     - see the sign-off row
-     - 
-     - 
-     - 
-     - 
-     - 
+     - as b on the RTL of RTL freeze, placement draw 13 (commit ``47bd852``)
+     - routed, sign-off
+     - +0.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 505 edges, 506 tracks
+     - 0
+     - 15,618 of top cells
+   * - 2026-12-24 tile d
+     - as c, post-route buffering and threshold swaps, core reset buffered (commit ``c07cc26``)
+     - routed, sign-off
+     - +5.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 505 edges, 506 tracks
+     - 0
+     - 15,618 of top cells
 
 Run 2026-12-24 e is the slice's current layout, and 2026-12-23 c its
 floorplan. Runs 2026-12-23 a to e are recorded in *Slice placement, first

@@ -13,10 +13,13 @@ carries a 513-bit pass-through bus in two register stages and holds the
 AHB-Lite registers on the fabric clock.
 
 The design is **not signed off**. The slice `dcp_slice` gives SIGNOFF PASS
-(28 checks) on the RTL of commit `f338905`. The tile `dcp_tile` is routed to
-GDS with no router marker (commit `47bd852`), but its layout has not had a
-whole sign-off run yet; the items known to fail stand in `signoff/pending`
-and in the open items below.
+(27 checks) on its layout rebuilt from commit `c07cc26`, with the figures of
+its recorded row. The tile `dcp_tile` is routed to GDS with no router marker
+and had its whole sign-off run on the layout of commit `c07cc26`: SIGNOFF
+FAIL, with the supply drop, 5 pins over the slew limit, the top's size and a
+shift-mode port budget failing (the last mended in the SDC of commit
+`07d2e0a`). Every failing item stands in `signoff/pending` and in the open
+items below.
 
 The RTL is frozen at commit `f338905`. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -25,22 +28,22 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Slice figures come from its full sign-off run on commit `f338905` (SIGNOFF
-PASS, recorded in `runs/signoff.csv`). Tile timing comes from the flow's own
-extraction of the layout of commit `47bd852`, and the tile's other figures
-from its first full sign-off run on the layout before it (commit `fb04ec5`),
-as `runs/2026-12-24-tile-route.rst` records; they are not signed off. Memory timing and power rest on the
+Slice figures come from its full sign-off run on the layout rebuilt from
+commit `c07cc26` (SIGNOFF PASS, the same figures as on commit `f338905`), tile
+figures from the tile's full sign-off run with `--record` on the layout of
+commit `c07cc26`, both recorded in `runs/signoff.csv` and
+`runs/2026-12-24-tile-route.rst`. The tile's figures are not signed off. Memory timing and power rest on the
 SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice +49.5 ps; tile -3.4 ps (flow, after post-route repair; +22.4 ps at sign-off of the earlier layout) | sign-off |
-| hold at SS and FF, 8 ps uncertainty | met | slice +15.9 ps at FF; tile +9.9 ps at FF (flow; -2.7 ps at one endpoint at sign-off of the earlier layout) | sign-off |
+| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice +49.5 ps; tile +5.1 ps (flow +2.1 ps; flat with the slices' netlists +3.1 ps) | sign-off |
+| hold at SS and FF, 8 ps uncertainty | met | slice +15.9 ps at FF; tile +9.3 ps at FF (flow +10.2 ps; flat -8.4 ps at one port path, in `signoff/pending`) | sign-off |
 | keys per cycle, uniform keys | 6.0 or more | 6.38 (workload run); cycle model 6.41 | bench `keys_per_cycle` |
 | key-in to code-out without contention | 14 cycles or fewer | 11 cycles; 18 with eight keys of a beat in one slice | bench `key_to_code_cycles`, `contention_cycles` |
 | SRAM macros | 72, no 256x64 single-port | 72 (9 a slice); the withdrawn shape named in no result | `make check-withdrawn`, `make check-withdrawn-all` |
 | slice cells | about 24,000 | 17,807 synthesized at an eviction-queue depth of 16, 27,455 placed | slice sign-off |
-| top cells | 18,000 (requirements), 36,000 (locked plan) | 61,023 (miss, in `signoff/pending`) | tile sign-off `size` |
+| top cells | 18,000 (requirements), 36,000 (locked plan) | 62,273 at sign-off (miss, in `signoff/pending`) | tile sign-off `size` |
 | whole tile | about 210,000 cells | about 203,500 synthesized (61,262 + 8 x 17,807) | synthesis |
 | outline | about 2:1 | 493.78 x 254.34 um, 1.94:1 | tile floorplan, specification (Floorplan) |
 | channels between slices | 12 um at most | 8.208 um; spine 56.7 um | tile floorplan |
@@ -48,12 +51,12 @@ SRAMs' typical-only views and are estimates.
 | SLVT share | 35% of cells at most | slice 1.4%; tile none (LVT and RVT only) | `make check-slvt` |
 | layers | slices M1 to M5, top to M7, power M8 and M9 | as specified | sign-off `routing` |
 | pins | key and code north, pass-through west and east, AHB south | as specified | `make check-floorplan`, tile floorplan |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.37%; tile not judged yet (the earlier run's bump sources missed the straps) | sign-off `ir` |
-| clock skew, port skew, clock-pin slew | 30 ps, 47 ps window, 60 ps | slice 13.3 ps, 7.4 ps, 35.4 ps; tile passed on the earlier layout, not yet run on the current one | sign-off `clocks` |
-| scan | full scan, one clock a chain | slice 4 chains (1,234 or 1,235 flops) shift in simulation on the routed netlist; tile 8 top chains and 32 through the slices shift on the placed netlist | `make sim-scan-slice sim-scan-tile` |
-| equivalence, RTL | final netlist equal to RTL | slice passes `equiv` and `rtl`; the tile passed both on the earlier layout | sign-off |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.37%; tile 11.3% VDD and 11.8% VSS at the slices' single current nodes, up to 2.9% in the spine (miss, in `signoff/pending`) | sign-off `ir` |
+| clock skew, port skew, clock-pin slew | 30 ps, 47 ps window, 60 ps | slice 13.3 ps, 7.4 ps, 35.4 ps; tile port skew 21.6 (window 46.9) ps and clock-pin slew 51.6 ps pass at sign-off, while the skew over the top's and the slices' registers is 87.3 ps at SS (`make check-clock-tree`, miss) | sign-off `clocks` |
+| scan | full scan, one clock a chain | slice 4 chains (1,234 or 1,235 flops) shift in simulation on the routed netlist; tile 8 top chains and 32 through the slices shift on the routed netlist | `make sim-scan-slice sim-scan-tile` |
+| equivalence, RTL | final netlist equal to RTL | both levels pass `equiv` and `rtl`; at the tile, 5 of 58,098 compare points rest on 20,000 random cycles, not a proof | sign-off |
 | coverage, mutants | 90% lines and branches, 85% of mutants | tile 99.7% and 99.5%, 29 of 30 (the last proved equivalent by reasoning); slice 100%, 28 of 30 | sign-off, CI |
-| sign-off | SIGNOFF PASS at every level | slice PASS; tile not yet run on its current layout | `make signoff` |
+| sign-off | SIGNOFF PASS at every level | slice PASS; tile FAIL (ir, electrical slew, size open; sdc's shift-mode budget mended after the run) | `make signoff` |
 
 ## Documents
 
@@ -121,28 +124,38 @@ changes.
 These are not met or not yet run. Each known failing sign-off item also
 stands in `signoff/pending` with its figure.
 
-- The tile's current layout (commit `47bd852`) needs its whole sign-off run
-  with `--record` (about an hour), and then `make signoff`'s own checks on
-  it: flat timing, the clock tree, the withdrawn memory in every result and
-  the shift simulation of the routed netlist. Its first run, on the layout
-  before the last three fixes, failed gatesim (fixed in the RTL's
-  assertions), structure and crossings (fixed in the configuration and the
-  SDC), ir (bump sources off the M9 straps, fixed), routing and drc (two
-  spots of M6 markers at the north slices' pin rows, fixed), one hold
-  endpoint by 2.7 ps and 8 pins over the slew limit (repaired after the
-  route since), levels and record.
-- The tile's own timing after its post-route repair misses setup by 3.4 ps
-  at the merge's clock-gate enables from `code_ready`, whose gates see the
-  clock about 100 ps before their registers. The placement's slack moves by
-  40 ps and more between draws (`runs/2026-12-24-tile-route.rst`).
-- The top is 61,023 cells against the 36,000 of the locked plan (54,000
+- The tile's supply drop: sign-off reads 11.3% on VDD and 11.8% on VSS at
+  the slices' centres, where its IR check places each slice's whole current
+  (73.8 mW, from the slice's own run) at one node, and up to 20 mV (2.9%)
+  in the spine's cells, against 2% for the top. The spine's drop is about
+  7 to 10 mV from the cells' rails through the M5 straps to M8, and up to
+  9 mV more along M8 to the bump columns of each net, 100 um apart. A grid
+  twice as dense on M5 and M8 left the spine unroutable (1,382 gcell edges
+  over, setup -88.5 ps after the route) and was not kept; the next step is
+  a grid that adds metal on M8 and M9 without more M5 to M8 stacks in the
+  spine, judged with `signoff run --only ir`.
+- 5 pins of the tile exceed the 320 ps slew limit at SS (worst 337.3 ps) and
+  1 at TT and FF (340.7 ps). A slew repair on the routed tile rebuilt about
+  22,000 nets and cost 105 to 350 ps of setup, so they wait for a repair of
+  their drivers alone.
+- The whole sign-off run found the shift-mode budget of `fabric_rst_n`
+  (2,000 ps) inside its 937 ps crossing bound. The SDC of commit `07d2e0a`
+  times it by the bound alone, as the core reset; the early sign-off run
+  passes sdc, constrained and exceptions with it, and the whole run has not
+  been repeated.
+- Flat timing of the tile with each slice's netlist and SPEF under its
+  instance (`make check-flat-timing`) reads -8.4 ps of hold at FF on one
+  port path (`key_data[475]`), which sign-off's timing with the slices'
+  Liberty views passes; setup over all is +3.1 ps at SS.
+- The skew over all registers of the top and the slices is 87.3 ps at SS and
+  63.8 ps at FF against the specification's 30 ps, and the top's registers
+  are clocked 48.5 ps later than the slices' at SS (`make check-clock-tree`).
+  Sign-off's port-skew windows and clock-pin slews pass.
+- The top is 62,273 cells at sign-off against the 36,000 of the locked plan (54,000
   allowed by the size check) and the 18,000 of the requirements. The
   three-wide request FIFOs and result queues, the merge and the pass-through
   need them, so the locked planned size misstates what the required
   structures take. No function was cut.
-- The top's registers see the clock 400 to 449 ps after the pin at SS in the
-  flow's reading, wider than the 30 ps that the specification's tree is
-  built to; sign-off's port-skew window passed on the earlier layout.
 - The memories' instances draw 41.6 mW of the slice's 73.8 mW (2.9 mW a
   single-port, 5.9 mW a 1R1W, nearly all internal power at the clock pin)
   against the budget of 2.0 and 3.0 mW; the rest of sign-off's 64.6 mW
