@@ -10,7 +10,9 @@ include $(TOOLS_DIR)/tile_flow.mk
 
 TILE_PLATFORM := $(TILE_ROOT)/build/platform/asap7
 TILE_CONSTRAINTS := $(wildcard $(TILE_ROOT)/constraints/dcp_tile_*.sdc)
-TILE_HOOKS := $(wildcard $(TILE_ROOT)/flow/scripts/tile_*.tcl $(TOOLS_DIR)/tile_*.tcl)
+# The layout's own scripts: the views and the pictures only read the layout.
+TILE_HOOKS := $(filter-out %/tile_abstract.tcl %/tile_pictures.tcl, \
+  $(wildcard $(TILE_ROOT)/flow/scripts/tile_*.tcl $(TOOLS_DIR)/tile_*.tcl))
 TILE_COMMON := $(addprefix rtl/common/,dcp_hash_pkg.sv dcp_pkg.sv dcp_clock_gate.sv dcp_sync.sv)
 TILE_SOURCES := $(TILE_COMMON) $(shell sed -e 's/[#].*//' $(TILE_ROOT)/rtl/tile/tile_sources.f 2>/dev/null)
 TILE_ABSTRACT := $(TILE_BUILD)/abstract/dcp_slice.lef

@@ -258,3 +258,8 @@ if {[size_failing_paths 60 8.0] > 0} {
 } else {
   global_route -end_incremental
 }
+
+# Trim the tails of the top's clock tree by threshold swaps, which keep every
+# route, on the extracted wires of the final routes
+source [file join [file dirname [info script]] tile_skew_trim.tcl]
+skew_trim
