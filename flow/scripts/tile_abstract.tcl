@@ -25,6 +25,18 @@ foreach line $lines {
     puts $stream $line
   }
 }
+# The fabric reset's synchronizer
+# The crossings drop the hold check at its first stage and bound the path to
+# it by 937 ps, both with -to, and the timing model leaves such exceptions out:
+# it would hold fabric_rst_n to a plain register check at that stage, 81 ps of
+# hold and 12 ps of setup above the layout's at SS. The views disable the
+# stage's check and take the path to it out of the bound, so that the model
+# and the layout's timing under these constraints both give the pin's checks
+# at the registers that read it as data. The 937 ps bound, which sign-off
+# times from the functional constraints, lies far above the pin's setup there.
+puts $stream "\n# Views only: the fabric reset synchronizer's first stage, whose exceptions the model cannot hold"
+puts $stream {set_disable_timing -from CLK -to D [get_cells {u_fabric_reset_sync.stage1*}]}
+puts $stream {set_false_path -to [get_pins {u_fabric_reset_sync.stage1*/D}]}
 close $stream
 file copy -force [file join [file dirname $::env(TILE_FUNC_SDC)] dcp_tile_crossings.sdc] $views
 set ::clock_tree_built 1
