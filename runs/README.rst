@@ -267,14 +267,42 @@ route of the placed design. Area is that of the placed cells and macros.
      - not read
      - 0
      - not read
+   * - 2026-12-25 tile a
+     - as p, clock-tree trim by threshold swaps after the last route
+     - stopped in the post-route ECO
+     - +8.5
+     - not read
+     - +9.7
+     - not read
+     - not read
+     - not read
+   * - 2026-12-25 tile b
+     - as a, the trim's settings global, windows +-13 ps (SS) and +-11 ps (FF)
+     - routed
+     - +8.5
+     - not read
+     - +9.7
+     - not read
+     - 0
+     - not read
+   * - 2026-12-25 tile c
+     - as b, windows +-11 ps, slew guard 72 ps (commit ``5f77cbc``)
+     - routed
+     - +8.5
+     - not read
+     - +9.7
+     - not read
+     - 0
+     - not read
 
 Run 2026-12-24 e is the slice's current layout, and 2026-12-23 c its
 floorplan. Runs 2026-12-23 a to e are recorded in *Slice placement, first
 runs*, runs 2026-12-24 a to c in *Slice clock tree and routing*, runs d and e
 in the commit messages that made them and in ``runs/signoff.csv``, and the
 tile runs in *Tile clock tree, routing and GDS*, from tile e on in *Tile
-closure by class*, and from tile j on in *Tile grid, bumps and clock
-balance*. Tile runs from j on are timed by the flow's last extraction.
+closure by class*, from tile j on in *Tile grid, bumps and clock
+balance*, and the runs of 2026-12-25 in *Tile clock-tree trim and the tile's
+views*. Tile runs from j on are timed by the flow's last extraction.
 Routed runs are timed on
 extracted parasitics with propagated clocks. Their overflow is that of the
 flow's global route after its last repair, DRC is the router's count, and area

@@ -1,0 +1,129 @@
+Tile clock-tree trim and the tile's views
+=========================================
+
+These runs followed Release 1.0 (commit ``c8f22f9``, run 2026-12-24 tile p),
+on which two of the project's own checks still missed: the skew over all the
+tile's registers (33.4 ps at SS against 30 ps) and the tile's Liberty views
+against its layout's timing. Flow figures are the post-route ECO's own timing
+at SS for setup and FF for hold; the other figures name their source.
+
+Where the skew came from
+------------------------
+
+A timing session on the routed tile of run p with sign-off's SS parasitics
+listed every top register's clock arrival, midway between early and late,
+with the chain of clock cells above it (scratch script, not kept). The top's
+18,175 registers spread from 409.0 to 442.4 ps around a mean of 425.6 ps; 1%
+to 99% of them lie between 413.0 and 437.4 ps. The slices' registers lie from
+413.4 to 437.8 ps, so the whole-tile figure came from two tails of the top's
+tree alone:
+
+- 85 registers under 8 leaves below 412 ps, the earliest 27 under one
+  ``BUFx4f`` leaf (``clkbuf_leaf_123_core_clk``, 409.0 to 411.3 ps);
+- 67 registers under 6 branches above 439 ps, the latest 32 behind the clock
+  gate of ``u_route_fifo.g_entry[29]``, whose ``ICGx1`` drives a ``BUFx24``
+  (441.5 to 442.4 ps).
+
+The tree builder balances gated branches coarsely, and its balance at the
+tree stage was undone by a few ps on some branches by the routed wires. Run
+2026-12-24 tile o had trimmed leaves after the tree with inserted buffers,
+and the routes then moved the spread the other way (41 ps).
+
+The fix
+-------
+
+``flow/scripts/tile_skew_trim.tcl``, at the end of the post-route ECO, swaps
+the threshold voltage of clock cells: a leaf or branch that comes early gets
+the next slower flavour (L to R), one that comes late the next faster one (L
+to SL). A swap keeps the footprint and the pins, so every route stands; the
+routed DEF of the trimmed run differs from run p's in cell masters alone. Each
+swap is judged on the extracted wires over every register under the cell, at
+both corners against a window around each corner's mean, and taken back if
+the distance outside the windows does not shrink, if the worst setup slack
+(slow) or hold slack (fast) falls below its value before the trim, or if a
+clock pin under the cell gets a slew above both the largest before the trim
+and 72 ps at SS (sign-off's limit is 60 ps at TT; the routed tile read
+63.7 ps at SS for 49.7 ps at TT). Cells with a macro below them are left
+alone.
+
+Each variant was first tried on run p's routed database in a timing session
+with sign-off's parasitics of run p, then in the flow, and the flow's netlist
+was timed by ``scripts/checks/clock_tree.tcl`` and ``flat_timing.tcl`` with
+sign-off's parasitics of run p, which fit the trimmed routes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - where judged
+     - swaps
+     - skew at SS
+     - skew at FF
+     - flat setup, hold
+   * - none (run p)
+     - release ``make signoff``, the project's checks
+     - 0
+     - 33.4 ps
+     - 28.0 ps
+     - +10.0 ps, +9.4 ps
+   * - SS window +-13 ps, no guards
+     - sign-off's parasitics, the trim's own figures (top 412.7 to 438.6 ps)
+     - 22
+     - 25.9 ps, from the slices' range of run p
+     - 28.0 ps
+     - setup at slow 9.8 to 7.7 ps, so guards were added
+   * - SS window +-13 ps, setup, hold and FF-range guards
+     - sign-off's parasitics, the project's checks
+     - 21
+     - 28.6 ps
+     - 28.0 ps
+     - +10.0 ps, +9.4 ps
+   * - windows +-13 ps (SS) and +-11 ps (FF), slew guard 70 ps
+     - flow (tile b), then the project's checks on sign-off's parasitics
+     - 63
+     - 30.6 ps (top 409.0 to 439.6)
+     - 25.1 ps
+     - +9.3 ps, +9.4 ps
+   * - windows +-11 ps at both corners, slew guard 72 ps
+     - flow (tile c, commit ``5f77cbc``), then the project's checks on sign-off's parasitics
+     - 83
+     - 27.8 ps (top 410.0 to 437.4)
+     - 25.1 ps
+     - +10.6 ps, +9.4 ps
+
+The flow's extraction puts the top's mean 3.4 ps earlier than sign-off's and
+differs by up to 5 ps on single branches, which is why the window that sufficed
+on sign-off's parasitics (+-13 ps) left 30.6 ps in the flow's run; +-11 ps
+leaves room for that difference.
+
+Two swaps stay undone in every variant. The early leaf
+``clkbuf_leaf_65_core_clk`` (9 registers at 410.0 to 411.5 ps, among them
+``u_merge.code_valid`` and ``u_merge.assembly_complete``) would take 6 ps of
+setup from the worst path at SS if made slower, and so sets the top's low
+end; ``clkbuf_leaf_117_core_clk`` would take 3 ps of hold at FF.
+
+Run 2026-12-25 tile a stopped in the post-route ECO: the trim's settings were
+set at the script's level, which the flow sources inside a procedure, so its
+procedures could not read them. They are global variables since.
+
+The tile's Liberty views
+------------------------
+
+``make check-liberty`` had found the tile's ``fabric_rst_n`` hold arc 81.2 ps
+above the layout's timing at SS. The crossings' constraints drop the hold
+check at the fabric reset synchronizer's first stage and bound the path to it
+by 937 ps, both with ``-to``; the timing model leaves such exceptions out and
+held the pin to a plain register check at that stage. The views' constraints
+(written by ``flow/scripts/tile_abstract.tcl``) now disable that check and
+take that path out of the bound. On the release layout the hold arc then reads
+71.40 ps at SS, the layout's own figure. Disabling the check alone left the
+path under the bound as an endpoint with no register check, which the Liberty
+check refuses, hence the false path as well.
+
+Two arcs still differ by more than 2 ps: the ``fabric_rst_n`` setup arc
+(model 424.83 ps, layout 412.68 ps at ``u_registers.limit[5]`` at SS; 8.0 ps
+at TT, 5.9 ps at FF) and the early clock-to-output of ``ahb_hreadyout``
+(4.2 ps at SS, 2.35 ps at TT). The worst setup paths from ``fabric_rst_n`` in
+the layout's timing under the views' constraints carry no exception, and the
+port's slew is 0 in both, so the cause of the setup difference was not
+found. They stay on the pending list.
