@@ -112,10 +112,11 @@ TILE_VIEWS := $(TILE_BUILD)/views
 tile-views: tile-route
 	@for corner in ss tt ff; do \
 	  $(STAGE) tile_views_$$corner $(TILE_STAMPS) \
-	    "$(TILE_ORFS_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) $(TILE_SLICE_VIEW_FILES)" \
+	    "$(TILE_ORFS_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) $(TILE_SLICE_VIEW_FILES) $(TOOLS_DIR)/handoff.mk" \
 	    "$(TILE_VIEWS)/dcp_tile_$$corner.lib" \
 	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	      TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_VIEWS) TILE_FUNC_SDC=$(TILE_ROOT)/constraints/dcp_tile_func.sdc \
+	      TILE_VIEW_TIMER_SETUP="$(TILE_VIEW_TIMER_SETUP)" \
 	    || exit 1; \
 	done
 	test -s $(TILE_VIEWS)/dcp_tile.lef

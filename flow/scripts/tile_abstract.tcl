@@ -12,6 +12,14 @@ foreach library [concat $libraries [file dirname $::env(TILE_SLICE_LEF)]/dcp_sli
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# Apply the timer settings of sign-off's timer, which times the inputs of a
+# gate one by one; the views of run 2026-12-25 tile c put fabric_rst_n's setup
+# 12 ps above the layout's timing without them
+if {[info exists ::env(TILE_VIEW_TIMER_SETUP)] && $::env(TILE_VIEW_TIMER_SETUP) ne ""} {
+  puts "tile_abstract: timer settings: $::env(TILE_VIEW_TIMER_SETUP)"
+  eval $::env(TILE_VIEW_TIMER_SETUP)
+}
+
 # The port driver would enter every arc of the model, so the views are timed
 # from the functional constraints without their set_driving_cell lines. Those
 # source the crossings from their own folder, so that file goes beside the copy.

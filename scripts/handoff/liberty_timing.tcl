@@ -22,6 +22,12 @@ foreach library [concat $libraries $::env(HANDOFF_EXTRA_LIBS)] {
 }
 read_db [need $::env(RESULTS_DIR)/6_final.odb]
 
+# Apply the timer settings with which the level's views were written
+if {[info exists ::env(HANDOFF_TIMER_SETUP)] && $::env(HANDOFF_TIMER_SETUP) ne ""} {
+  puts "liberty_timing: timer settings: $::env(HANDOFF_TIMER_SETUP)"
+  eval $::env(HANDOFF_TIMER_SETUP)
+}
+
 # Read the constraints of the views and the hand-off parasitics
 set ::clock_tree_built 1
 read_sdc [need $::env(HANDOFF_SDC)]
