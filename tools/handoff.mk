@@ -12,14 +12,24 @@ HANDOFF_THREADS := 4
 HANDOFF_TILE_VIEWS ?= $(HANDOFF)/tile_views
 HANDOFF_TILE_ORFS = $(TILE_ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(ROOT)/$(HANDOFF)/logs
 
+# laypnr times the inputs of a gate that share a net as switching together
+# when it writes a timing model, but not on the paths that report_checks
+# gives; sign-off's timer takes them one by one. The tile's views and their
+# check are timed so: with the default, write_timing_model put fabric_rst_n's
+# setup 12.2 ps above the layout's timing at SS. The slice's views are written
+# with the default, and its check follows them (within 0.62 ps at every corner).
+TILE_VIEW_TIMER_SETUP := set_joint_inputs 0
+HANDOFF_TIMER_SETUP_dcp_tile = $(TILE_VIEW_TIMER_SETUP)
+HANDOFF_TIMER_SETUP_dcp_slice =
+
 handoff-tile-views: tile-route slice-views
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAGE) tile_views_$$corner $(HANDOFF)/stamps \
-	    "$(TILE_ORFS_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) \
+	    "$(TILE_ORFS_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) $(TOOLS_DIR)/handoff.mk \
 	     $(SLICE_VIEWS)/dcp_slice.lef $(SLICE_VIEWS)/dcp_slice_$$corner.lib" \
 	    "$(HANDOFF_TILE_VIEWS)/dcp_tile_$$corner.lib $(HANDOFF_TILE_VIEWS)/dcp_tile_$$corner.spef" \
 	    $(HANDOFF_TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
-	      TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(ROOT)/$(HANDOFF_TILE_VIEWS) \
+	      TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(ROOT)/$(HANDOFF_TILE_VIEWS) TILE_VIEW_TIMER_SETUP="$(TILE_VIEW_TIMER_SETUP)" \
 	      TILE_FUNC_SDC=$(TILE_ROOT)/constraints/dcp_tile_func.sdc \
 	    || exit 1; \
 	done
@@ -42,7 +52,7 @@ handoff_liberty = rm -rf $(3)/$(1)_$(2) $(3)/$(1)_$(2).log && mkdir -p $(3) && \
   { timeout $(or $(6),$(HANDOFF_LIMIT)) $(HANDOFF_FLOW_$(1)) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(ROOT)/$(3) run \
       RUN_SCRIPT=$(ROOT)/scripts/handoff/liberty_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
       HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_TIMING=$(ROOT)/$(3)/$(1)_$(2) \
-      HANDOFF_EXTRA_LIBS="$(call handoff_extra_libs,$(1),$(2))" \
+      HANDOFF_EXTRA_LIBS="$(call handoff_extra_libs,$(1),$(2))" HANDOFF_TIMER_SETUP="$(HANDOFF_TIMER_SETUP_$(1))" \
       HANDOFF_SDC=$(ROOT)/$(HANDOFF)/$(1)/$(1)_views.sdc HANDOFF_SPEF=$(5) > /dev/null 2>&1; \
     status=$$?; \
     if [ $$status -ne 0 ]; then \
