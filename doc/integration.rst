@@ -73,7 +73,15 @@ of the slice.
      - ``dcp_tile`` for the chip, and ``dcp_slice`` for reading the tile
        hierarchically.
    * - timing models (Liberty)
-     - ``dcp_tile`` and ``dcp_slice`` at each corner below, one file a corner.
+     - ``dcp_tile`` and ``dcp_slice`` at each corner below, one file a corner,
+       each written in a session with that corner alone and timed from the
+       functional SDC without its ``set_driving_cell`` lines. The tile's are
+       timed with the inputs of a gate that share a net switching one by one,
+       as sign-off's timer does; the slice's with them switching together,
+       which reads the slice at most about 4 ps slower. In the tile's views
+       the check at the first stage of the fabric reset's synchronizer is
+       disabled, since a timing model cannot hold the crossing's ``-to``
+       exceptions that waive it (see *Resets*).
    * - netlists
      - ``dcp_tile`` with ``dcp_slice`` as a cell, and ``dcp_slice`` itself.
    * - parasitics (SPEF)
@@ -111,8 +119,9 @@ Pins
 ----
 
 The die is 493.776 x 254.34 um. The table gives the signal pins of the routed
-layout of commit ``c07cc26`` by edge, with positions from the die's lower-left
-corner.
+layout of run 2026-12-25 tile c (commit ``5f77cbc``) by edge, read from its
+DEF, with each pin's placed position from the die's lower-left corner. That
+layout keeps the routes and pins of tile sign-off run p.
 
 .. list-table::
    :header-rows: 1
@@ -137,34 +146,34 @@ corner.
      - ``pt_in_valid``, ``pt_in_data[511:0]``
      - 513
      - M4, M6
-     - y 100.88 to 153.52
+     - y 101.01 to 153.13
    * - east
      - ``pt_out_valid``, ``pt_out_data[511:0]``
      - 513
      - M4, M6
-     - y 101.00 to 153.42
+     - y 101.26 to 153.04
    * - south
      - ``ahb_*``
      - 93
      - M7
-     - x 189.97 to 245.01
+     - x 189.97 to 244.37
    * - south
      - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
      - 4
      - M7
-     - x 212.88 to 242.83
+     - x 228.50 to 242.19
    * - south
      - ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
      - 81
      - M7
      - x 186.90 to 306.83
 
-That is 2,232 signal pins. The clock pins are at x = 229.39 um
-(``core_clk``) and 216.59 um (``fabric_clk``), and the resets at 212.88 um
-(``core_rst_n``) and 242.83 um (``fabric_rst_n``). ``key_valid`` and
-``key_ready`` stand at x = 214.4 um in the middle of the key pins, and
-``code_valid`` and ``code_ready`` at x = 249.6 um at the start of the code
-pins. The supply pins are given under *Power*.
+That is 2,232 signal pins. The clock pins are at x = 230.54 um
+(``core_clk``) and 228.50 um (``fabric_clk``), and the resets at 241.94 um
+(``core_rst_n``) and 242.19 um (``fabric_rst_n``). ``key_valid`` and
+``key_ready`` stand at x = 214.80 and 214.93 um in the middle of the key
+pins, and ``code_valid`` and ``code_ready`` at x = 267.41 and 267.28 um among
+the code pins. The supply pins are given under *Power*.
 
 Connecting the tile
 -------------------
@@ -444,7 +453,11 @@ Resets
 
 ``core_rst_n`` may be asserted and released at any time, and is synchronized
 inside the tile. The release of ``fabric_rst_n`` must be synchronous to
-``fabric_clk``. Both clocks must run during a reset. At power-up both resets
+``fabric_clk``. The tile's SDC times ``fabric_rst_n`` as a ``fabric_clk``
+input of 375 ps at the registers that read it as data, and bounds its path to
+the first stage of its synchronizer by 937 ps without a hold check. The
+tile's Liberty views hold the first kind only; the bound, far above the
+pin's setup at those registers, is met inside the tile. Both clocks must run during a reset. At power-up both resets
 must be low together, each for at least its minimum time. Either reset may
 then be asserted alone.
 

@@ -120,10 +120,36 @@ take that path out of the bound. On the release layout the hold arc then reads
 path under the bound as an endpoint with no register check, which the Liberty
 check refuses, hence the false path as well.
 
-Two arcs still differ by more than 2 ps: the ``fabric_rst_n`` setup arc
-(model 424.83 ps, layout 412.68 ps at ``u_registers.limit[5]`` at SS; 8.0 ps
-at TT, 5.9 ps at FF) and the early clock-to-output of ``ahb_hreadyout``
-(4.2 ps at SS, 2.35 ps at TT). The worst setup paths from ``fabric_rst_n`` in
-the layout's timing under the views' constraints carry no exception, and the
-port's slew is 0 in both, so the cause of the setup difference was not
-found. They stay on the pending list.
+Two arcs still differed by more than 2 ps after that: the ``fabric_rst_n``
+setup arc (model 424.83 ps, layout 412.68 ps at ``u_registers.limit[5]`` at
+SS; 8.0 ps at TT, 5.9 ps at FF) and the early clock-to-output of
+``ahb_hreadyout`` (4.2 ps at SS, 2.35 ps at TT). Models written in scratch
+sessions on the same layout and parasitics (7 s each) found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model written with
+     - ``fabric_rst_n`` setup at zero slews (SS)
+   * - the views' settings
+     - 424.83 ps
+   * - the input delay of ``fabric_rst_n`` raised to 1,000 ps
+     - 424.83 ps
+   * - no clock uncertainty
+     - 424.83 ps
+   * - the checks at ``u_registers.limit*`` disabled
+     - 359.51 ps, so the model's worst register is the layout's
+   * - no derates
+     - 389.99 ps
+   * - a gate's inputs that share a net timed one by one
+     - 412.28 ps (layout 412.68 ps)
+
+By default the router's timer, when it writes a timing model, takes the inputs
+of a gate that share a net as switching together, and the layout's paths in
+the check's session and sign-off's timer do not. With the inputs timed one by
+one in the views' sessions and in the check's sessions of the tile (commits
+``47bdec1`` and ``4f93131``), ``make check-liberty`` on the layout of tile c
+passes at every level and corner: the tile within 0.98 ps at SS, 0.65 ps at
+TT and 0.57 ps at FF, ``ahb_hreadyout`` included. The slice's views keep the
+default setting, with which they were written and are checked (within
+0.62 ps); changing them would change the tile's layout inputs.
