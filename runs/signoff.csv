@@ -29,8 +29,8 @@ dcp_tile,exceptions,8
 dcp_tile,hold_slack_ns,0.009431
 dcp_tile,max_delays_ns,0.937
 dcp_tile,period_ns,0.937
-dcp_tile,power_mw,629.446
-dcp_tile,setup_slack_ns,0.010038
+dcp_tile,power_mw,629.45
+dcp_tile,setup_slack_ns,0.010519
 dcp_tile,synth_cells,62498
 dcp_tile,timed_endpoints,98192
 dcp_tile,wire_length_um,1.38038e+06
