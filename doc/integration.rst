@@ -32,9 +32,17 @@ Every figure below names the run that made it. The runs are these:
        ``make signoff`` from a clean checkout of commit ``c8f22f9``, Release
        1.0 (run 2026-12-24 tile p, described in
        ``runs/2026-12-24-tile-grid-clock.rst``), which wrote the tile's rows
-       of ``runs/signoff.csv``. Verdict SIGNOFF OPEN: only the IR drop, on
-       the command's ``tool:`` rows. The hand-off views come from this
-       layout.
+       of ``runs/signoff.csv`` then. Verdict SIGNOFF OPEN: only the IR drop,
+       on the command's ``tool:`` rows.
+   * - tile sign-off run 2026-12-25 c
+     - The whole sign-off run of the tile with ``--record`` in
+       ``make signoff`` from a clean checkout of commit ``4f93131``, Release
+       1.1 (run 2026-12-25 tile c, described in
+       ``runs/2026-12-25-tile-skew-trim.rst``), which wrote the tile's rows
+       of ``runs/signoff.csv``. Its layout keeps the routes of run p and
+       trims the clock tree by threshold swaps. Verdict SIGNOFF OPEN: only
+       the IR drop, on the command's ``tool:`` rows. The hand-off views come
+       from this layout.
    * - slice sign-off run
      - The whole sign-off run of the slice on the layout of run 2026-12-24 e
        (``runs/README.rst``), repeated with ``--record`` in the same
@@ -45,8 +53,9 @@ Every figure below names the run that made it. The runs are these:
        ``constraints/dcp_tile_func.sdc``. On every path that it shares with
        tile sign-off run 2 it reads the same slack.
    * - release timing session
-     - A timing session at SS on the routed layout of tile sign-off run p,
-       with that run's SS parasitics and ``constraints/dcp_tile_func.sdc``.
+     - A timing session at SS on the routed layout of tile sign-off run
+       2026-12-25 c, with that run's SS parasitics and
+       ``constraints/dcp_tile_func.sdc``.
    * - slice timing session
      - A timing session at SS on the routed DEF of run 2026-12-24 e, with the
        SS parasitics of the slice sign-off run and
@@ -119,9 +128,8 @@ Pins
 ----
 
 The die is 493.776 x 254.34 um. The table gives the signal pins of the routed
-layout of run 2026-12-25 tile c (commit ``5f77cbc``) by edge, read from its
-DEF, with each pin's placed position from the die's lower-left corner. That
-layout keeps the routes and pins of tile sign-off run p.
+layout of tile sign-off run 2026-12-25 c by edge, read from its
+DEF, with each pin's placed position from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +310,7 @@ outside. The arrival at the port includes the modelled ``BUFx4_ASAP7_75t_R``
 driver, which adds 19 to 22 ps after the 420 ps. Each gate drives a clock
 tree of its own, so the capture clock reaches a gate earlier than the
 registers (267.2 ps after the edge at lane 1's gate, early arrival), against
-446.4 ps at the reference of the port delay (late arrival).
+446.3 ps at the reference of the port delay (late arrival).
 
 .. list-table::
    :header-rows: 1
@@ -317,37 +325,37 @@ registers (267.2 ps after the edge at lane 1's gate, early arrival), against
      - 5
      - 172.4
      - 54.1
-     - 61.0
+     - 61.1
    * - ``u_merge.g_assembly[0].u_gate``
      - 6
      - 208.5
      - 52.6
-     - 29.3
+     - 29.4
    * - ``u_merge.g_assembly[1].u_gate``
      - 8
      - 203.9
      - 49.3
-     - 37.5
+     - 37.6
    * - ``u_merge.g_assembly[2].u_gate``
      - 7
      - 206.6
      - 50.7
-     - 33.3
+     - 33.4
    * - ``u_merge.g_assembly[3].u_gate``
      - 7
      - 211.2
      - 53.0
-     - 55.5
+     - 55.6
    * - ``u_merge.g_assembly[4].u_gate``
      - 8
      - 211.6
      - 53.1
-     - 54.4
+     - 54.5
    * - ``u_merge.g_assembly[5].u_gate``
      - 7
      - 210.6
      - 52.5
-     - 56.6
+     - 56.7
    * - ``u_merge.g_assembly[6].u_gate``
      - 7
      - 212.8
@@ -357,17 +365,17 @@ registers (267.2 ps after the edge at lane 1's gate, early arrival), against
      - 6
      - 214.3
      - 56.1
-     - 53.8
+     - 53.9
 
 The budget left is the setup slack, so ``code_ready`` may arrive at most
-29.3 ps later than its budget allows before a gate fails, at lane 0's gate.
+29.4 ps later than its budget allows before a gate fails, at lane 0's gate.
 In the tile timing session on the layout of commit ``c07cc26`` the least was
 24.5 ps, at lane 1's gate.
 
 Clocks
 ------
 
-Tile sign-off run p measured the insertion delay of each clock as the mean
+Tile sign-off run 2026-12-25 c measured the insertion delay of each clock as the mean
 arrival at the top's registers, and the port skew as the largest distance of
 a port register from that mean. The window is 5% of the period.
 
@@ -382,7 +390,7 @@ a port register from that mean. The window is 5% of the period.
    * - ``core_clk``
      - SS
      - 425.6
-     - 15.7
+     - 15.6
      - 46.85
    * - ``core_clk``
      - TT
@@ -412,14 +420,14 @@ a port register from that mean. The window is 5% of the period.
 
 The functional mode has 2,443 port registers on ``core_clk`` and 543 on
 ``fabric_clk``. In shift mode every register on a chain counts as a port
-register, and the port skew is at most 16.9 ps on ``core_clk`` and 3.0 ps on
+register, and the port skew is at most 15.6 ps on ``core_clk`` and 3.0 ps on
 ``fabric_clk`` against a 500 ps window. The largest clock-pin slew is
 49.7 ps at TT, against 60 ps. The Liberty arcs of the tile count from its
 clock pins and include the insertion delay. Inside each slice, the mean of
 the registers is 167.8 ps after the slice's clock pin at SS in the slice's own
 views, and the tile delays each slice's pin so that this mean meets the
 top's registers. Over the top's and the slices' registers together the skew
-is 33.4 ps at SS and 28.0 ps at FF, and the two means lie 1.0 ps apart at SS
+is 27.8 ps at SS and 25.1 ps at FF, and the two means lie 1.0 ps apart at SS
 (``make check-clock-tree`` in the same ``make signoff``), against the
 specification's 30 ps.
 
@@ -491,7 +499,7 @@ the pad's centre height and 5 um above and below
    * - VSS
      - where i + j is odd, 100 bumps
 
-The current is the power of tile sign-off run p divided by 0.7 V. The run
+The current is the power of tile sign-off run 2026-12-25 c divided by 0.7 V. The run
 took its activity from the testbench's workload run at TT, and counted each
 slice at the power of the slice sign-off run. The same current flows in
 through VDD and out through VSS.
@@ -512,7 +520,7 @@ through VDD and out through VSS.
      - 39.2
      - 55.9
    * - the tile
-     - 629.4
+     - 629.5
      - 899.2
    * - one bump, on average over the net's 100
      -
@@ -538,7 +546,7 @@ The static drop that the tile may add is 2.0% of the supply in the top and
      - 2.0%
      - 1.85% (13.0 mV)
      - 1.93% (13.5 mV)
-     - ``make check-ir-tile`` on run p's layout, passes
+     - ``make check-ir-tile`` on the layout of run 2026-12-25 c, passes
    * - ``dcp_tile`` with ``dcp_slice``
      - 3.0%
      - 2.22%
@@ -546,16 +554,16 @@ The static drop that the tile may add is 2.0% of the supply in the top and
      - the two rows above, added
    * - ``dcp_tile``, the spine's cells
      - 2.0%
-     - 0.53% (3.7 mV)
-     - 0.47% (3.3 mV)
-     - tile sign-off run p
+     - 0.54% (3.8 mV)
+     - 0.49% (3.4 mV)
+     - tile sign-off run 2026-12-25 c
    * - ``dcp_tile``, sign-off's figure
      - 2.0%
      - 3.02% (21.1 mV)
      - 2.73% (19.1 mV)
-     - tile sign-off run p, open
+     - tile sign-off run 2026-12-25 c, open
 
-Tile sign-off run p places each slice's whole current at one node at the
+Tile sign-off run 2026-12-25 c places each slice's whole current at one node at the
 slice's centre, and its worst drop lies there, which no buildable grid
 shows. ``make check-ir-tile`` spreads each slice's current over its M5 straps
 in proportion to the slice's own current map. Its worst points are the
@@ -569,8 +577,8 @@ What is not signed off
 ----------------------
 
 The tile is not signed off. The open items stand in ``signoff/pending``. The
-figures are those of tile sign-off run p and of the project's checks in the
-same ``make signoff``.
+figures are those of tile sign-off run 2026-12-25 c and of the project's
+checks in the same ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -582,16 +590,11 @@ same ``make signoff``.
      - Sign-off's own figure, at the slices' single nodes, is open as a fault
        of the command. The project's check with the slices' current spread
        passes, as above.
-   * - clock tree (``make check-clock-tree``)
-     - 33.4 ps of skew at SS over the registers of the top and the slices,
-       against 30 ps; 28.0 ps at FF passes.
-   * - tile Liberty (``make check-liberty``)
-     - The ``fabric_rst_n`` arcs differ from the layout's timing, since the
-       model keeps the waived hold check at the fabric reset's synchronizer.
-       Time ``fabric_rst_n`` from the tile's SDC, not from the model.
 
-Flat timing of the tile with each slice's netlist and SPEF passes: setup
-+10.5 ps at SS and hold +9.4 ps at FF (``make check-flat-timing``). Use the
+Every other project check in that ``make signoff`` passes, the clock tree
+and the Liberty views against the layout's timing among them. Flat timing of
+the tile with each slice's netlist and SPEF passes: setup +10.6 ps at SS and
+hold +9.4 ps at FF (``make check-flat-timing``). Use the
 views as estimates until the README reports a passing sign-off at both
 levels.
 

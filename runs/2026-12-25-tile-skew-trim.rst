@@ -153,3 +153,74 @@ passes at every level and corner: the tile within 0.98 ps at SS, 0.65 ps at
 TT and 0.57 ps at FF, ``ahb_hreadyout`` included. The slice's views keep the
 default setting, with which they were written and are checked (within
 0.62 ps); changing them would change the tile's layout inputs.
+
+The whole run
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``4f93131`` (Release 1.1), which rebuilt the tile's layout (the same DEF as
+run 2026-12-25 tile c, byte for byte) and ran both sign-offs and every
+project check. ``signoff run --only ir`` was part of it, on command version
+1.6d: its voltage file still lists one M1 node for each slice
+(``u_slice3,VDD,M1,433.9620,204.3900,0.684561``), so the two ``tool:`` rows
+stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.0 (run 2026-12-24 tile p)
+     - Release 1.1 (run 2026-12-25 tile c)
+   * - sign-off verdict, tile
+     - SIGNOFF OPEN, 28 passed, ir open
+     - SIGNOFF OPEN, 28 passed, ir open
+   * - sign-off verdict, slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 passed
+   * - setup at SS, hold at FF (sign-off)
+     - +10.0 ps, +9.4 ps
+     - +10.5 ps, +9.4 ps
+   * - flat setup at SS, flat hold at FF
+     - +10.5 ps, +9.4 ps
+     - +10.6 ps, +9.4 ps
+   * - skew over the top's registers (sign-off)
+     - 33.5 ps
+     - 27.4 ps
+   * - skew over all registers at SS and FF (``check-clock-tree``)
+     - 33.4 ps, 28.0 ps (fails)
+     - 27.8 ps, 25.1 ps (passes)
+   * - port skew at SS, clock-pin slew at TT
+     - 15.7 ps, 49.7 ps
+     - 15.6 ps, 49.7 ps
+   * - power at TT
+     - 629.4 mW
+     - 629.5 mW
+   * - sign-off's IR figure, VDD and VSS
+     - 3.02%, 2.73%
+     - 3.02%, 2.73%
+   * - ``check-ir-tile``, top and sum
+     - 1.85% and 1.93%, 2.22% and 2.30%
+     - 1.85% and 1.93%, 2.22% and 2.30%
+   * - spine cells in sign-off's voltage file
+     - 0.53%, 0.47%
+     - 0.54%, 0.49%
+   * - ``check-liberty``
+     - fails on the tile (81.2 ps)
+     - passes, tile within 0.98 ps
+   * - SLVT share of the tile
+     - 2.9%
+     - 3.0%
+   * - RTL check compare points on random cycles
+     - 3 of 58,098
+     - 8 of 58,098
+
+The tile's sign-off ended:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 2132 s
+            fail drop/VDD: 3.0174 % (at most 2), 21.1 mV at u_slice4 (59.418, 49.95) [open: tool: ...]
+            fail drop/VSS: 2.7281 % (at most 2), 19.1 mV at u_slice0 (59.226, 204.388) [open: tool: ...]
+    PASS  clocks       16 of 16 items passed, 4161 s
+    PASS  drc          3 of 3 items passed, 5814 s
+    SIGNOFF OPEN dcp_tile (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
