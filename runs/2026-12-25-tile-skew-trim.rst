@@ -224,3 +224,13 @@ The tile's sign-off ended:
     PASS  clocks       16 of 16 items passed, 4161 s
     PASS  drc          3 of 3 items passed, 5814 s
     SIGNOFF OPEN dcp_tile (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the record committed (``49c1e74``), ``signoff run --release`` on the same
+build gave SIGNOFF PASS for the slice (28 checks) and for the tile:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1900 s
+    PASS  drc          3 of 3 items passed, 5011 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL dcp_tile (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults

@@ -62,7 +62,7 @@ on the SRAMs' typical-only views and are estimates.
 | equivalence, RTL | final netlist equal to RTL | both levels pass `equiv` and `rtl`; at the tile, 8 of 58,098 compare points rest on 20,000 random cycles, not a proof | sign-off |
 | coverage, mutants | 90% lines and branches, 85% of mutants | tile 99.7% and 99.5%, 29 of 30; slice 100%, 28 of 30; the two tile survivors proved to change no output (`make prove-mutants`) | sign-off, CI |
 | power | reported | tile 629.5 mW at TT on the workload (590.3 mW in the slices) | sign-off `power` |
-| sign-off | SIGNOFF PASS at every level | slice PASS; tile OPEN, only ir on its `tool:` rows | `make signoff` |
+| sign-off | SIGNOFF PASS at every level | slice PASS (with `--release` too); tile OPEN, only ir on its `tool:` rows (FAIL on them alone with `--release`) | `make signoff` |
 
 ## Release 1.1
 
@@ -84,7 +84,11 @@ notes). It changes two things against Release 1.0 (`c8f22f9`):
 
 SIGNOFF PASS for `dcp_slice` (27 checks) and SIGNOFF OPEN for `dcp_tile`
 (28 checks passed, only ir open on its `tool:` rows). The record is in
-`runs/signoff.csv`. Every project step of that `make signoff` passed: flat
+`runs/signoff.csv`, committed as `49c1e74`, which changes no input of the
+layout. On that commit `signoff run --release` gives SIGNOFF PASS for
+`dcp_slice` (28 checks, the record among them). For `dcp_tile` it gives
+SIGNOFF FAIL with 29 checks passed, the record among them, and only ir
+failed, on the two `tool:` rows, since the release bars allow no open item. Every project step of that `make signoff` passed: flat
 timing, the clock tree, the IR drop with the slices' current spread, SLVT
 share, outline, slice utilization, the withdrawn memory in every result and
 hand-off file, the hand-off views and their Liberty check, scan shift through
