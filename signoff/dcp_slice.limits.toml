@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Power on the workload after the memories' clocks are gated by their accesses
+[[goal]]
+figure = "power_mw"
+max = 60

@@ -92,3 +92,8 @@ max = 14
 [[goal]]
 figure = "die_area_um2"
 max = 126000
+
+# Power on the workload after the memories' clocks are gated by their accesses
+[[goal]]
+figure = "power_mw"
+max = 520
