@@ -557,11 +557,57 @@ Memories
      - 16.72 x 21.6
      - 2.0 mW
 
-That is nine macros a slice and 72 in the tile. Both ports of each 1R1W run on
-``core_clk``. The macros are instantiated only through the wrappers
-``dcp_sram_rf`` and ``dcp_sram_sp``, and the project supplies its own
-simulation models, in which read during write and an idle read port give
-random data.
+That is nine macros a slice and 72 in the tile. Every memory clock pin runs on
+``core_clk`` through a clock gate of its own. The macros are instantiated only
+through the wrappers ``dcp_sram_rf`` and ``dcp_sram_sp``, and the project
+supplies its own simulation models, in which read during write and an idle
+read port give random data.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty views charge 1.345 pJ on every edge of a clock pin,
+whether or not the edge accesses anything. At Release 1.1 the nine macros drew
+41.6 mW of the slice's 73.8 mW, nearly all of it on their clock pins, although
+the filter's and sketch's ports are enabled in about 62% of cycles and each
+cuckoo bank in 28% to 35%. That power report is the reason for this change
+after RTL freeze, which is the only RTL change of Release 1.2.
+
+Each memory clock pin is driven by a ``dcp_clock_gate`` inside its wrapper,
+with the gate's test enable on ``scan_en``, so that shift clocks every memory
+as before. A gated port sees no edge and holds its last read data. No
+consumer uses a port's data after an edge whose read it did not enable (the
+lookup compare is qualified by the I2 valid bit, the engine captures only
+after its own read, and the filter and sketch use their data only in valid
+stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - memory
+     - clock pin
+     - gate enable
+   * - filter banks, sketch
+     - read clock
+     - the read enable (I1 or I2 valid bit)
+   * - filter banks, sketch
+     - write clock
+     - the write enable (the I3 valid bit for a filter bank, I4 for the
+       sketch, or the clear's zeroing)
+   * - cuckoo banks
+     - clock
+     - the bank's lookup claim, or the engine in its place or swap step with
+       its entry in this bank
+
+The cuckoo read is fixed to one cycle, and the engine's access decision
+follows from the slot read of the cycle before. The cuckoo gates therefore
+take the engine's state and entry registers instead of that decision. They
+are enabled in a few cycles that access nothing (a step that stalls on a
+claimed bank, spent kicks, or a full stash or table), and an assertion in
+``dcp_cuckoo`` checks that a bank is clocked whenever it is accessed. The
+filter's and sketch's gate enables are their ports' own enables, which come
+from registers, so neither forwarding loop is lengthened.
 
 The withdrawn ``fakeram_256x64`` is not used. The flow's setup script removes it
 from the run-time copy of the platform, and a project check fails if any
@@ -913,8 +959,9 @@ the final netlist.
 Clock plan
 ----------
 
-Each clock has one tree. The SRAM clock pins are on the core_clk register tree,
-not on a tree of their own. In the slice the tree is built with M5 wire
+Each clock has one tree. The SRAM clock gates are on the core_clk register
+tree, not on a tree of their own: each hangs from the parent of the register
+leaf nearest its memory's clock pin and is placed beside that pin. In the slice the tree is built with M5 wire
 parasitics as its wire setting. The top's tree balances each slice by the
 ``max_clock_tree_path`` of its timing view, the latest register with the late
 derate. The slice's views also give the mean insertion of its registers

@@ -33,6 +33,7 @@ module dcp_cuckoo
   logic [1:0][1:0]       bank_claim;
   logic [1:0][1:0]       bank_select;
   logic [1:0][1:0]       bank_enable;
+  logic [1:0][1:0]       bank_clock_enable;
   logic [1:0][1:0]       bank_write;
   logic [1:0][1:0][6:0]  bank_address;
   logic [1:0][1:0][63:0] bank_read_data;
@@ -67,6 +68,7 @@ module dcp_cuckoo
   logic [7:0]                 engine_entry_index;
   logic [TAG_BITS-1:0]        engine_entry_tag;
   logic [LOCAL_CODE_BITS-1:0] engine_entry_code;
+  logic                       engine_stepping;
   logic                       engine_access;
   logic                       engine_write;
   logic                       engine_fill;
@@ -97,43 +99,62 @@ module dcp_cuckoo
     end
   end
 
+  // Clock a bank for its lookup claim, or while the engine is in a step that may use it
+  // The engine's access follows from the slot read one cycle before, so the
+  // gate takes the engine's state instead and keeps off that loop.
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_clock_enable[way][bank] = bank_claim[way][bank] || (engine_stepping && bank_select[way][bank]);
+      end
+    end
+  end
+
   assign bank_write_data = {3'b000, engine_entry_code, engine_entry_tag};
 
   // Table banks
   dcp_sram_sp u_way0_bank0 (
-    .clock     (clock),
-    .enable    (bank_enable[0][0]),
-    .write     (bank_write[0][0]),
-    .address   (bank_address[0][0]),
-    .write_data(bank_write_data),
-    .read_data (bank_read_data[0][0])
+    .clock       (clock),
+    .scan_en     (scan_en),
+    .clock_enable(bank_clock_enable[0][0]),
+    .enable      (bank_enable[0][0]),
+    .write       (bank_write[0][0]),
+    .address     (bank_address[0][0]),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[0][0])
   );
 
   dcp_sram_sp u_way0_bank1 (
-    .clock     (clock),
-    .enable    (bank_enable[0][1]),
-    .write     (bank_write[0][1]),
-    .address   (bank_address[0][1]),
-    .write_data(bank_write_data),
-    .read_data (bank_read_data[0][1])
+    .clock       (clock),
+    .scan_en     (scan_en),
+    .clock_enable(bank_clock_enable[0][1]),
+    .enable      (bank_enable[0][1]),
+    .write       (bank_write[0][1]),
+    .address     (bank_address[0][1]),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[0][1])
   );
 
   dcp_sram_sp u_way1_bank0 (
-    .clock     (clock),
-    .enable    (bank_enable[1][0]),
-    .write     (bank_write[1][0]),
-    .address   (bank_address[1][0]),
-    .write_data(bank_write_data),
-    .read_data (bank_read_data[1][0])
+    .clock       (clock),
+    .scan_en     (scan_en),
+    .clock_enable(bank_clock_enable[1][0]),
+    .enable      (bank_enable[1][0]),
+    .write       (bank_write[1][0]),
+    .address     (bank_address[1][0]),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[1][0])
   );
 
   dcp_sram_sp u_way1_bank1 (
-    .clock     (clock),
-    .enable    (bank_enable[1][1]),
-    .write     (bank_write[1][1]),
-    .address   (bank_address[1][1]),
-    .write_data(bank_write_data),
-    .read_data (bank_read_data[1][1])
+    .clock       (clock),
+    .scan_en     (scan_en),
+    .clock_enable(bank_clock_enable[1][1]),
+    .enable      (bank_enable[1][1]),
+    .write       (bank_write[1][1]),
+    .address     (bank_address[1][1]),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[1][1])
   );
 
   // Set slot valid bits
@@ -230,6 +251,7 @@ module dcp_cuckoo
     .entry_index (engine_entry_index),
     .entry_tag   (engine_entry_tag),
     .entry_code  (engine_entry_code),
+    .stepping    (engine_stepping),
     .access      (engine_access),
     .access_write(engine_write),
     .fill        (engine_fill),
@@ -282,6 +304,8 @@ module dcp_cuckoo
   // Insert checks
   insert_into_full_queue: assert property (@(posedge clock) disable iff (reset || clear || !checks_on) !insert_valid || queue_free != 5'd0);
   insert_into_full_table: assert property (@(posedge clock) disable iff (reset || clear || !checks_on) !insert_valid || !table_full);
+  // Check that each bank is clocked whenever it is accessed
+  bank_clock_covers_access: assert property (@(posedge clock) disable iff (reset || !checks_on) (bank_enable & ~bank_clock_enable) == '0);
 `endif
 
 endmodule

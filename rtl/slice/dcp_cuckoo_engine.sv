@@ -20,6 +20,7 @@ module dcp_cuckoo_engine
   output logic [7:0]                 entry_index,
   output logic [TAG_BITS-1:0]        entry_tag,
   output logic [LOCAL_CODE_BITS-1:0] entry_code,
+  output logic                       stepping,
   output logic                       access,
   output logic                       access_write,
   output logic                       fill,
@@ -95,6 +96,9 @@ module dcp_cuckoo_engine
       end
     endcase
   end
+
+  // Flag the states that may use a bank
+  assign stepping = state == STATE_PLACE || state == STATE_SWAP;
 
   // Take the next queue head
   assign load = head_valid && (state == STATE_IDLE || done);

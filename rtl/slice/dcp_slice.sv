@@ -311,6 +311,7 @@ module dcp_slice
 
   dcp_sram_rf u_filter_bank0 (
     .clock        (core_clk),
+    .scan_en      (scan_en),
     .read_enable  (filter_read_enable[0]),
     .read_address (filter_read_address[0]),
     .read_data    (filter_read_data[0]),
@@ -321,6 +322,7 @@ module dcp_slice
 
   dcp_sram_rf u_filter_bank1 (
     .clock        (core_clk),
+    .scan_en      (scan_en),
     .read_enable  (filter_read_enable[1]),
     .read_address (filter_read_address[1]),
     .read_data    (filter_read_data[1]),
@@ -331,6 +333,7 @@ module dcp_slice
 
   dcp_sram_rf u_filter_bank2 (
     .clock        (core_clk),
+    .scan_en      (scan_en),
     .read_enable  (filter_read_enable[2]),
     .read_address (filter_read_address[2]),
     .read_data    (filter_read_data[2]),
@@ -341,6 +344,7 @@ module dcp_slice
 
   dcp_sram_rf u_filter_bank3 (
     .clock        (core_clk),
+    .scan_en      (scan_en),
     .read_enable  (filter_read_enable[3]),
     .read_address (filter_read_address[3]),
     .read_data    (filter_read_data[3]),
@@ -377,6 +381,7 @@ module dcp_slice
 
   dcp_sram_rf u_sketch_bank (
     .clock        (core_clk),
+    .scan_en      (scan_en),
     .read_enable  (sketch_read_enable),
     .read_address (sketch_read_address),
     .read_data    (sketch_read_data),
