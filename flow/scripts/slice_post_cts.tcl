@@ -44,23 +44,22 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Group the memory clock pins by instance
+# Find the register tree's leaves
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set memories {}
-foreach entry $::memory_clock_pins {
-  lassign $entry iterm root_name
-  dict lappend memories [[$iterm getInst] getName] $iterm
-  set root [$block findNet $root_name]
+foreach entry $::memory_clock_gates {
+  set root [$block findNet [lindex $entry 1]]
 }
 set leaves [clock_leaves $root]
 
-# Give each memory a buffer of its own, driven from the parent of the nearest
-# register leaf. Its clock pins on the leaf itself would load the leaf enough
-# to clock its registers about 45 ps late, outside the port registers' window.
-set count 0
-dict for {name iterms} $memories {
-  lassign [pin_centre [lindex $iterms 0]] x y
+# Hang each memory's clock gate on the parent of the nearest register leaf
+# A gate on the leaf itself would load the leaf enough to clock its registers
+# about 45 ps late, outside the port registers' window.
+foreach entry $::memory_clock_gates {
+  lassign $entry clock_pin root_name memory_pin
+  set gate [$clock_pin getInst]
+  set name "[[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]"
+  lassign [pin_centre $memory_pin] x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -81,28 +80,15 @@ dict for {name iterms} $memories {
       set parent [$iterm getNet]
     }
   }
+  $clock_pin connect $parent
 
-  incr count
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$count]
-  set net [odb::dbNet_create $block clknet_memory_$count]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    switch [$iterm getIoType] {
-      INPUT { $iterm connect $parent }
-      OUTPUT { $iterm connect $net }
-    }
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-
-  # Start the buffer beside the memory's pins, on the logic side of the halo
-  set memory [[lindex $iterms 0] getInst]
+  # Start the gate beside the memory's pin, on the logic side of the halo
+  set memory [$memory_pin getInst]
   set box [$memory getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * 3 * $dbu}] $y
-  $buffer setPlacementStatus PLACED
-  puts "slice_post_cts: $name on [$buffer getName] from [$parent getName], beside [$best getName]"
+  $gate setLocation [expr {$x + $side * 3 * $dbu}] $y
+  $gate setPlacementStatus PLACED
+  puts "slice_post_cts: $name through [$gate getName] from [$parent getName], beside [$best getName]"
 }
 global_connect
 
