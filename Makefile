@@ -260,13 +260,13 @@ signoff-tile: tile-route
 	signoff run signoff/dcp_tile.toml --out $(BUILD)/signoff/dcp_tile -j 4 $(SIGNOFF_ARGS)
 
 signoff:
-	@failed=""; \
+	@passed=""; failed=""; \
 	for step in setup slice-views signoff-slice tile-route signoff-tile $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed="$$passed $$step"; else failed="$$failed $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	python3 scripts/signoff_summary.py --passed "$$passed" --failed "$$failed" \
+	  --report dcp_slice=$(BUILD)/signoff/dcp_slice/report.json --report dcp_tile=$(BUILD)/signoff/dcp_tile/report.json
 
 # The tile's picture in the README, at 0.5 um a pixel
 .PHONY: doc-pictures
