@@ -52,6 +52,8 @@ foreach entry $::memory_clock_gates {
 }
 set leaves [clock_leaves $root]
 
+set ::memory_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
 # Hang each memory's clock gate on the parent of the nearest register leaf
 # A gate on the leaf itself would load the leaf enough to clock its registers
 # about 45 ps late, outside the port registers' window.
@@ -81,6 +83,11 @@ foreach entry $::memory_clock_gates {
     }
   }
   $clock_pin connect $parent
+
+  # Size the gate up to drive the memory's clock pin
+  # The wrapper's one-strength gate clocked a memory 80 to 160 ps after the
+  # registers at SS, against its 25 fF pin.
+  $gate swapMaster $::memory_gate_master
 
   # Start the gate beside the memory's pin, on the logic side of the halo
   set memory [$memory_pin getInst]
