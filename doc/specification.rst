@@ -560,8 +560,8 @@ Memories
 That is nine macros a slice and 72 in the tile. Every memory clock pin runs on
 ``core_clk`` through a clock gate of its own. The macros are instantiated only
 through the wrappers ``dcp_sram_rf`` and ``dcp_sram_sp``, and the project
-supplies its own simulation models, in which read during write and an idle
-read port give random data.
+supplies its own simulation models, in which read during write and a clock
+edge without a read give random data.
 
 Memory clock gating
 ~~~~~~~~~~~~~~~~~~~
@@ -597,15 +597,18 @@ stages).
        sketch, or the clear's zeroing)
    * - cuckoo banks
      - clock
-     - the bank's lookup claim, or the engine in its place or swap step with
-       its entry in this bank
+     - the bank's lookup claim, or the engine in its swap step, or in its place
+       step while the table is not full, with its entry in this bank
 
 The cuckoo read is fixed to one cycle, and the engine's access decision
 follows from the slot read of the cycle before. The cuckoo gates therefore
-take the engine's state and entry registers instead of that decision. They
-are enabled in a few cycles that access nothing (a step that stalls on a
-claimed bank, spent kicks, or a full stash or table), and an assertion in
-``dcp_cuckoo`` checks that a bank is clocked whenever it is accessed. The
+take the engine's state and entry registers instead of that decision. A
+place step that moves its entry to the stash, or waits on a full stash, clocks
+its bank without accessing it. A step that waits on a bank's lookup claim
+costs nothing, since the claim clocks that bank anyway. Once the table is
+marked full the engine's place step no longer enables a gate, because it then
+holds until a clear. An assertion in ``dcp_cuckoo`` checks that a bank is
+clocked whenever it is accessed. The
 filter's and sketch's gate enables are their ports' own enables, which come
 from registers, so neither forwarding loop is lengthened.
 

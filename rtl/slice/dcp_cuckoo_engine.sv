@@ -98,7 +98,9 @@ module dcp_cuckoo_engine
   end
 
   // Flag the states that may use a bank
-  assign stepping = state == STATE_PLACE || state == STATE_SWAP;
+  // A full table holds the engine in its place step until a clear, and that
+  // step then uses no bank.
+  assign stepping = (state == STATE_PLACE && !table_full) || state == STATE_SWAP;
 
   // Take the next queue head
   assign load = head_valid && (state == STATE_IDLE || done);

@@ -34,8 +34,8 @@ PROOFS = {
         "credit", "-mode const0 -wire u_shadow_fifo.outstanding -wirebit 4 -port Q", "PASS",
         "rtl/tile/dcp_tile_request_fifo.sv:84, outstanding[4] stuck at 0"),
     "cuckoo_search_reset": (
-        "slice", "-mode const0 -port A -src rtl/slice/dcp_cuckoo.sv:151.9-151.23", "PASS",
-        "rtl/slice/dcp_cuckoo.sv:151, reset dropped from 'reset || clear'"),
+        "slice", "-mode const0 -port A -src rtl/slice/dcp_cuckoo.sv:172.9-172.23", "PASS",
+        "rtl/slice/dcp_cuckoo.sv:172, reset dropped from 'reset || clear'"),
     "bad_request_fifo_outstanding_bit0": (
         "credit", "-mode const0 -wire u_shadow_fifo.outstanding -wirebit 0 -port Q", "FAIL",
         "bad input: outstanding[0] stuck at 0"),
@@ -60,19 +60,20 @@ def read_command(top, files):
             + " ".join(files))
 
 
-# Clock gates become enables, the memory macros go, and every remaining check is the proof's own
+# The memory macros go first, so that their clock gates go with them, clock gates become enables, and every
+# remaining check is the proof's own
 def prepare(top, files):
     return [
         read_command(top, files),
         f"hierarchy -top {top}",
         "proc",
+        "delete t:fakeram7_128x64 t:fakeregfile_128x64",
         "opt_clean",
         "formalff -declockgate",
         "opt_clean",
         "select -assert-none t:$dlatch",
         "select -assert-none w:*.gated_clock %co1:+[CLK] t:$*ff* %i",
         "chformal -remove a:src=rtl/*",
-        "delete t:fakeram7_128x64 t:fakeregfile_128x64",
     ]
 
 
