@@ -1,23 +1,6 @@
-# Trim the tails of the top's clock tree by threshold-voltage swaps
-#
-# The tree builder leaves a few leaves of the top's tree outside the window
-# in which the slices' registers lie: at SS on the routed tile of Release 1.0
-# the top's registers spread from 409.0 to 442.4 ps around a mean of 425.6 ps,
-# against 413.4 to 437.8 ps in the slices, with 85 registers under 8 leaves
-# below 412 ps and 67 under 6 branches above 439 ps (the latest behind a
-# clock gate and its own buffer). A cell of another threshold voltage has the
-# same footprint and pins, so the routes stand: a leaf that comes too early
-# gets a slower flavour, one that comes too late a faster one.
-#
-# Each swap is judged on the extracted wires, over every register under the
-# swapped cell, at both corners, each against a window around its own mean,
-# and taken back unless the registers' distance outside the windows shrinks,
-# or if the worst setup slack at the slow corner or the worst hold slack at
-# the fast corner falls below its value before the trim, or if a register
-# under the cell gets a clock slew above both the largest before the trim and
-# the limit below. Cells whose fan-out
-# reaches a macro (a slice or a memory) are left alone.
+# Top clock-tree trim by threshold-voltage swaps
 
+# Trim settings
 set ::skew_trim_clock core_clk
 # Half the window around the mean of the top's registers at each corner. The
 # slices' own registers lie 12 ps either side of that mean at SS and 11 ps at
@@ -58,7 +41,9 @@ proc skew_trim_driver {pin} {
   return [get_cells -of_objects $driver]
 }
 
-# The registers under a clock cell, or {} when a macro hangs below it
+# Find the registers under a clock cell
+# A cell whose fan-out reaches a slice or a memory returns {} and is left
+# alone, since the slices' clock pins are aimed at their own insertion.
 proc skew_trim_sinks {cell registers} {
   set sinks {}
   set queue [list $cell]
@@ -102,6 +87,8 @@ proc skew_trim_slew {pins} {
   return $largest
 }
 
+# Find the same cell in the next faster or slower threshold voltage
+# Its footprint and pins are the same, so a swap keeps every route.
 proc skew_trim_twin {master faster} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavor]} {
     return ""
@@ -160,7 +147,9 @@ proc skew_trim {} {
   puts [format "tile_skew_trim: before, setup %.1f ps at slow, hold %.1f ps at fast, clock-pin slew %.1f ps" \
     $setup $hold $slew]
 
-  # Worst registers first
+  # Walk up from the worst registers first
+  # An early register gets a slower driver and a late one a faster driver, or
+  # the same on up to two levels above it.
   set outside [lsort -real -decreasing -index 0 $outside]
   puts "tile_skew_trim: [llength $outside] arrivals outside the windows"
   set swaps 0
@@ -188,6 +177,8 @@ proc skew_trim {} {
         set cell $parent
         continue
       }
+      # Keep a swap only if it brings its registers nearer the windows at both
+      # corners without worse setup at slow, hold at fast, or clock-pin slew
       set before [skew_trim_excess $sinks]
       replace_cell $cell [get_lib_cells */$twin]
       set after [skew_trim_excess $sinks]
