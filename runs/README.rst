@@ -208,92 +208,92 @@ route of the placed design. Area is that of the placed cells and macros.
      - as i, estimates from the extraction rules from the tree on, slice buffers sized
      - routed
      - +5.6
-     - not read
+     - 0
      - +10.7
-     - not read
-     - not read
-     - not read
+     - 213 edges, 213 tracks
+     - 0
+     - 14,195 of top cells
    * - 2026-12-24 tile k
      - as j, tree held to 20 and 15 ps, slice buffers sized in pairs
      - routed
      - -5.9
-     - not read
+     - -7.2
      - +10.1
-     - not read
-     - not read
-     - not read
+     - 165 edges, 165 tracks
+     - 0
+     - 13,915 of top cells
    * - 2026-12-24 tile l
      - as k, M8 every 5.4 um a net (placement drawn anew)
      - routed
      - -9.9
      - -14.7
      - +9.7
-     - not read
-     - not read
-     - not read
+     - 305 edges, 305 tracks
+     - 0
+     - 14,348 of top cells
    * - 2026-12-24 tile m
      - as k, second sizing pass after buffering
      - routed
      - -5.9
      - -7.2
      - +10.1
-     - not read
-     - not read
-     - not read
+     - 165 edges, 165 tracks
+     - 0
+     - 13,915 of top cells
    * - 2026-12-24 tile n
      - kept grid, 25 um bumps, sizing of failing paths' cells
      - routed
      - +2.8
-     - not read
+     - not kept
      - +9.7
-     - not read
+     - 256 edges, 256 tracks
      - 0
-     - not read
+     - 14,478 of top cells
    * - 2026-12-24 tile o
      - as n, early leaves delayed after the tree (not kept)
      - routed
      - +8.3
-     - not read
-     - +9.8
-     - not read
      - 0
-     - not read
+     - +9.8
+     - 328 edges, 328 tracks
+     - 0
+     - 14,611 of top cells
    * - 2026-12-24 tile p
      - as n, last sizing aimed at 8 ps (commit ``c8f22f9``)
      - routed
      - +8.5
-     - not read
-     - +9.7
-     - not read
      - 0
-     - not read
+     - +9.7
+     - 256 edges, 256 tracks
+     - 0
+     - 14,478 of top cells
    * - 2026-12-25 tile a
      - as p, clock-tree trim by threshold swaps after the last route
      - stopped in the post-route ECO
      - +8.5
-     - not read
+     - not run
      - +9.7
-     - not read
-     - not read
-     - not read
+     - not kept
+     - not kept
+     - not run
    * - 2026-12-25 tile b
      - as a, the trim's settings global, windows +-13 ps (SS) and +-11 ps (FF)
      - routed
      - +8.5
-     - not read
+     - not kept
      - +9.7
-     - not read
+     - not kept
      - 0
-     - not read
+     - not kept
    * - 2026-12-25 tile c
      - as b, windows +-11 ps, slew guard 72 ps (commit ``5f77cbc``)
      - routed
      - +8.5
-     - not read
-     - +9.7
-     - not read
      - 0
-     - not read
+     - +9.7
+     - 256 edges, 256 tracks
+     - 0
+     - 14,478 of top cells
 
 Run 2026-12-24 e is the slice's current layout, and 2026-12-23 c its
 floorplan. Runs 2026-12-23 a to e are recorded in *Slice placement, first
@@ -307,3 +307,16 @@ Routed runs are timed on
 extracted parasitics with propagated clocks. Their overflow is that of the
 flow's global route after its last repair, DRC is the router's count, and area
 includes the clock tree and the repair buffers.
+The figures of tile runs j to p and of the runs of 2026-12-25 were read from
+each run's own flow log and reports. Their TNS is that of the flow's final
+report, and their area is that of the top's cells without the slices, taps and
+fill, the cell area that sign-off records. Runs j to m and o were read from
+their work folders and run n from its flow log. Run p was read from a rebuild
+of commit ``c8f22f9`` from a clean checkout, which repeated the run exactly,
+with +8.5 ps and +9.7 ps after its post-route ECO. Each stage's database has
+the checksum given in the run's own log and in the rebuild for Release 1.0,
+and the cell area, die area and SLVT count equal Release 1.0's record. Run c
+was read from the rebuild of Release 1.1, whose DEF is that of run c byte for
+byte. The final report of run n, in the folder where run p ran next, and the
+logs and reports of runs a and b are no longer kept, so those cells read "not
+kept". Run a stopped before the final report, so it has no TNS or area.
