@@ -52,7 +52,7 @@ foreach entry $::memory_clock_gates {
 }
 set leaves [clock_leaves $root]
 
-set ::memory_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set ::memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 
 # Hang each memory's clock gate on the parent of the nearest register leaf
 # A gate on the leaf itself would load the leaf enough to clock its registers
@@ -86,7 +86,8 @@ foreach entry $::memory_clock_gates {
 
   # Size the gate up to drive the memory's clock pin
   # The wrapper's one-strength gate clocked a memory 80 to 160 ps after the
-  # registers at SS, against its 25 fF pin.
+  # registers at SS, against its 25 fF pin, and a four-strength one up to
+  # 56 ps after them, which the top's tree then had to wait for.
   $gate swapMaster $::memory_gate_master
 
   # Start the gate beside the memory's pin, on the logic side of the halo
