@@ -5,7 +5,7 @@
 GATESIM := $(BUILD)/gatesim
 GATESIM_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_CELLS := $(GATESIM)/cells.v
-GATESIM_MODELS := models/ICGx1_ASAP7_75t_L.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+GATESIM_MODELS := models/ICGx1_ASAP7_75t_L.sv models/ICGx8DC_ASAP7_75t_L.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 GATESIM_SLICE_NETLIST ?= $(BUILD)/dcp_slice/results/asap7/dcp_slice/base/6_final.v
 GATESIM_TILE_NETLIST ?= $(BUILD)/tile_flow/results/asap7/dcp_tile/base/6_final.v
 comma := ,
@@ -15,9 +15,9 @@ GATESIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 POPPY_SIM := timeout 300 poppy sim --timescale 1ns/1ps --seed 1 --threads 3 --build-threads 3
 
 # The kit's cell models under every threshold-voltage name, the clock gate's from models/
-$(GATESIM_CELLS): scripts/gatesim/cell_models.py
+$(GATESIM_CELLS): scripts/gatesim/cell_models.py tools/gatesim.mk
 	@mkdir -p $(dir $@)
-	python3 scripts/gatesim/cell_models.py --kit $(GATESIM_KIT) --out $@ --skip ICGx1_ASAP7_75t_L
+	python3 scripts/gatesim/cell_models.py --kit $(GATESIM_KIT) --out $@ --skip ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
 # Trace: $(1) output folder, $(2) netlists as NAME=FILE, blocks first, $(3) top
 gatesim_trace = mkdir -p $(1) && python3 scripts/gatesim/trace_chains.py $(addprefix --netlist ,$(2)) \

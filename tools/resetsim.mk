@@ -16,9 +16,9 @@ RESETSIM_RUNS = $(foreach level,$(RESETSIM_LEVELS),$(foreach order,$(RESETSIM_OR
 RESETSIM_POPPY := timeout 600 poppy sim --timescale 1ns/1ps --threads 2 --build-threads 2
 
 # The cell models in this folder, so that the run never rewrites the four-state benches' copy
-$(RESETSIM_CELLS): scripts/gatesim/cell_models.py
+$(RESETSIM_CELLS): scripts/gatesim/cell_models.py tools/resetsim.mk
 	@mkdir -p $(dir $@)
-	python3 scripts/gatesim/cell_models.py --kit $(GATESIM_KIT) --out $@ --skip ICGx1_ASAP7_75t_L
+	python3 scripts/gatesim/cell_models.py --kit $(GATESIM_KIT) --out $@ --skip ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
 # Sources: $(1) rtl or netlist, $(2) folder of the RTL copy (empty for the checkout)
 resetsim_sources = $(if $(filter netlist,$(1)),-nospecify $(RESETSIM_CELLS) $(GATESIM_MODELS) \
