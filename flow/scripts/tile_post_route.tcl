@@ -62,7 +62,7 @@ proc worst_setup_path {} {
   }
   error "tile_post_route: no slack in the worst setup path"
 }
-proc twins {master} {
+proc twins {master {flavors_only 0}} {
   if {[string match *DFF* $master] || [string match SDF* $master]
       || ![regexp {^([A-Za-z0-9]+)x(p?[0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base strength suffix flavor]} {
     return {}
@@ -70,7 +70,8 @@ proc twins {master} {
   set own [string map {p 0.} $strength]
   set found {}
   set faster [dict get {R {L SL} L {SL} SL {}} $flavor]
-  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
+  set stronger [expr {$flavors_only ? {} : [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor]}]
+  foreach lib_cell $stronger {
     set name [get_name $lib_cell]
     if {[regexp "^${base}x(p?\[0-9\]+)f?_" $name -> size] && [string map {p 0.} $size] > $own} {
       lappend found [list [string map {p 0.} $size] $name]
@@ -82,16 +83,17 @@ proc twins {master} {
   }
   return [lmap name $found {expr {[get_lib_cells -quiet */$name] ne "" ? $name : [continue]}}]
 }
-proc size_failing_paths {steps margin} {
+proc size_failing_paths {steps margin {flavors_only 0}} {
   set tried [dict create]
   set swapped 0
+  set hold [worst_slack -min -corner fast]
   for {set step 0} {$step < $steps} {incr step} {
     lassign [worst_setup_path] slack cells
     if {$slack >= $margin} break
     set swap ""
     foreach cell [lsort -real -decreasing -index 2 $cells] {
       lassign $cell inst master delay
-      foreach twin [twins $master] {
+      foreach twin [twins $master $flavors_only] {
         if {![dict exists $tried $inst/$twin]} {
           set swap [list $inst $master $twin $delay]
           break
@@ -104,7 +106,7 @@ proc size_failing_paths {steps margin} {
     dict set tried $inst/$twin 1
     replace_cell [get_cells $inst] [get_lib_cells */$twin]
     set after [lindex [worst_setup_path] 0]
-    if {$after < $slack} {
+    if {$after < $slack || ($flavors_only && [worst_slack -min -corner fast] < min($hold, 8.0))} {
       replace_cell [get_cells $inst] [get_lib_cells */$master]
       continue
     }
@@ -258,6 +260,16 @@ if {[size_failing_paths 60 8.0] > 0} {
 } else {
   global_route -end_incremental
 }
+
+# Swap threshold voltages on what fails on the final wires
+# A resized cell moves its neighbours and its nets are routed anew, which
+# once turned +8.3 ps into -21.2 ps. A twin of another threshold voltage
+# keeps the footprint and the pins, so it needs no new route and is judged
+# on the wires that it will have. A swap is taken back if hold at fast falls
+# below 8 ps, or below its value before the swaps where that is lower.
+size_failing_paths 60 5.0 1
+puts [format "tile_post_route: after the threshold swaps, setup %.1f ps at slow, hold %.1f ps at fast" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # Trim the tails of the top's clock tree by threshold swaps, which keep every
 # route, on the extracted wires of the final routes
