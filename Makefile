@@ -237,6 +237,7 @@ signoff-slice: slice-route
 # Gate-level and four-state simulation, and the layout checks beyond sign-off
 include $(TOOLS_DIR)/gatesim.mk
 include $(TOOLS_DIR)/resetsim.mk
+include $(TOOLS_DIR)/idle.mk
 
 # Proofs that the sign-off's two surviving mutants change no output
 .PHONY: prove-mutants
@@ -251,9 +252,9 @@ include scripts/handoff/handoff.mk
 # Every level from the checkout to GDS, the sign-off of each and the project's own checks.
 # Each step runs even when an earlier one fails, and the summary names those that failed.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-slvt check-outline check-slice-utilization \
-  check-withdrawn-all check-ir-tile handoff check-liberty check-withdrawn-handoff sim-scan-slice sim-scan-tile \
-  sim-xcheck sim-reset-random prove-mutants gatesim-selftest checks-selftest check-ir-selftest \
-  check-liberty-selftest check-withdrawn-handoff-selftest sim-reset-random-selftest
+  check-withdrawn-all check-ir-tile handoff check-liberty check-withdrawn-handoff check-handoff-sdc sim-scan-slice \
+  sim-scan-tile sim-xcheck sim-reset-random prove-mutants gatesim-selftest checks-selftest check-ir-selftest \
+  check-liberty-selftest check-withdrawn-handoff-selftest check-handoff-sdc-selftest sim-reset-random-selftest
 .PHONY: signoff signoff-tile
 signoff-tile: tile-route
 	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-tile: another sign-off runs, waiting"; sleep 60; done

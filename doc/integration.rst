@@ -96,7 +96,10 @@ of the slice.
    * - parasitics (SPEF)
      - Each level at each corner.
    * - constraints (SDC)
-     - Each level in ``func`` and ``shift`` mode.
+     - Each level in ``func`` and ``shift`` mode at each corner, one file a
+       mode and corner (``dcp_tile_func_ss.sdc`` to
+       ``dcp_slice_shift_ff.sdc``), which reads without any other file (see
+       *Hand-off SDC*).
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +221,32 @@ Connecting the tile
      - south
      - ``scan_en``, ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 31
        are the slices' and are wired straight through.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+Each hand-off SDC was written by ``scripts/handoff/resolve_sdc.tcl`` in a
+timing session of the routed layout, which read the level's hand-off SPEF at
+that corner and the project's own constraints after the clock tree, and wrote
+the constraints out as the timer held them. The files source no other file,
+and the tile's clock-crossing bounds are written out in its own files. To read
+one, load the ASAP7 Liberty of that corner, then ``dcp_slice_<corner>.lib``
+from the hand-off for the tile, or the two memories' Liberty for the slice,
+link the level's hand-off netlist and read the SDC. Times are in ps and loads
+in fF, and each file sets its clocks propagated.
+
+Every port delay counts from its clock's arrival at a reference pin, given
+with ``-reference_pin``. That pin is the clock pin of the register whose
+arrival at that corner lies nearest the mean arrival of all the level's
+registers on that clock, macros and clock gates left out, and the header of
+each file names it with the mean. Because the register differs between
+corners, each corner has its own file. Read this way, your timer places each
+port budget where the project's sign-off placed it, with the derates on that
+register's arrival. A mean arrival written as a plain number was tried
+first, and timed the slice's input paths 16.4 ps looser than the project's
+constraints at SS, since it loses the derates. ``make check-handoff-sdc``
+reads every file in OpenSTA on the hand-off netlist and compares each port
+delay with a session of the project's own SDC.
 
 Port budgets
 ~~~~~~~~~~~~

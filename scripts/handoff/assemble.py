@@ -42,6 +42,20 @@ def main():
     revision = commit()
     print(f"handoff: {len(arguments.entry)} files at {revision}", flush=True)
 
+    # Remove the files of an earlier hand-off that this one no longer lists
+    wanted = {}
+    for entry in arguments.entry:
+        wanted.setdefault(entry[0], set()).add(entry[5])
+    for level, names in sorted(wanted.items()):
+        folder = os.path.join(arguments.out, level)
+        if not os.path.isdir(folder):
+            continue
+        for name in sorted(set(os.listdir(folder)) - names):
+            path = os.path.join(folder, name)
+            if os.path.islink(path) or os.path.isfile(path):
+                os.remove(path)
+                print(f"handoff: {level}/{name} removed, no longer handed off", flush=True)
+
     # Link each file of the build folder under its level, copy the others, and list it
     # Links are relative, so that they hold wherever the build folder is mounted.
     build = os.path.realpath(os.path.dirname(os.path.abspath(arguments.out)))
