@@ -1,6 +1,6 @@
-# Hand-off views of the tile and the Liberty check, in laypnr
+# Hand-off views, SDC and the Liberty check, in laypnr
 
-.PHONY: handoff-tile-views check-liberty check-liberty-selftest
+.PHONY: handoff-tile-views handoff-sdc check-liberty check-liberty-selftest
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS ?= ss tt ff
@@ -35,6 +35,45 @@ handoff-tile-views: tile-route slice-views
 	done
 	@test -s $(HANDOFF_TILE_VIEWS)/dcp_tile.lef
 
+# Hand-off SDC, one session a level, mode and corner
+# Each reads the project's SDC on the routed layout and the hand-off SPEF, as
+# sign-off does, and writes it out with every port delay on its reference pin,
+# so that chip integration reads it without the sign-off installation. The
+# register nearest the mean arrival differs between corners, hence a file each.
+HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
+HANDOFF_MODES ?= func shift
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_LAYOUT_dcp_slice = $(SLICE_RESULTS)/6_final.odb
+HANDOFF_LAYOUT_dcp_tile = $(TILE_ORFS_RESULTS)/6_final.odb
+HANDOFF_CONSTRAINTS_dcp_slice = constraints/dcp_slice_$(1).sdc
+HANDOFF_CONSTRAINTS_dcp_tile = constraints/dcp_tile_$(1).sdc constraints/dcp_tile_crossings.sdc
+handoff_spef = $(if $(filter dcp_slice,$(1)),$(SLICE_VIEWS)/dcp_slice_$(2).spef,$(HANDOFF_TILE_VIEWS)/dcp_tile_$(2).spef)
+handoff_corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# The slice's libraries lack the RVT buffer that its SDC names as the port driver.
+handoff_sdc_libs = $(if $(filter dcp_slice,$(1)), \
+  $(HANDOFF_MEMORY_LIBS) $(ROOT)/$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_$(call handoff_corner_tag,$(2))_nldm_220122.lib.gz, \
+  $(ROOT)/$(SLICE_VIEWS)/dcp_slice_$(2).lib)
+
+# Session: $(1) level, $(2) mode, $(3) corner
+handoff_resolve = $(STAGE) sdc_$(1)_$(2)_$(3) $(HANDOFF)/stamps \
+    "$(HANDOFF_LAYOUT_$(1)) $(call handoff_spef,$(1),$(3)) $(call HANDOFF_CONSTRAINTS_$(1),$(2)) $(HANDOFF_SDC_HELPER) \
+     scripts/handoff/resolve_sdc.tcl $(TOOLS_DIR)/handoff.mk $(call handoff_sdc_libs,$(1),$(3))" \
+    "$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc" \
+    sh -c 'timeout $(HANDOFF_LIMIT) $(HANDOFF_FLOW_$(1)) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(ROOT)/$(HANDOFF)/logs run \
+      RUN_SCRIPT=$(ROOT)/scripts/handoff/resolve_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(1)_$(2)_$(3) \
+      HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC_OUT=$(ROOT)/$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc \
+      HANDOFF_PROJECT_SDC=$(ROOT)/constraints/$(1)_$(2).sdc HANDOFF_SPEF=$(ROOT)/$(call handoff_spef,$(1),$(3)) \
+      HANDOFF_EXTRA_LIBS="$(strip $(call handoff_sdc_libs,$(1),$(3)))" HANDOFF_TIMER_SETUP="$(HANDOFF_TIMER_SETUP_$(1))" \
+      > /dev/null 2>&1 || { grep -h -m 5 -E "FAIL|ERROR|Error" $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log; \
+        echo "handoff-sdc: FAIL  $(1) $(2) $(3), see $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log"; exit 1; }; \
+      grep -h "^resolve_sdc: [0-9]" $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log'
+
+handoff-sdc: slice-views tile-route handoff-tile-views
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@$(foreach level,dcp_slice dcp_tile,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_resolve,$(level),$(mode),$(corner)) || exit 1;)))
+
 # Liberty against the routed layout, one timing session a level and corner
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
@@ -46,6 +85,10 @@ HANDOFF_MEMORY_LIBS := $(addprefix $(ROOT)/$(LIBERTY_DIR)/,fakeram7_128x64.lib f
 # Libraries beside the corner's cells: $(1) level, $(2) corner
 handoff_extra_libs = $(if $(filter dcp_slice,$(1)),$(HANDOFF_MEMORY_LIBS),$(ROOT)/$(HANDOFF)/dcp_slice/dcp_slice_$(2).lib)
 
+# The views' own SDC, which stays in the build since it sources the sign-off helper
+HANDOFF_VIEWS_SDC_dcp_slice = $(SLICE_VIEWS)/dcp_slice_views.sdc
+HANDOFF_VIEWS_SDC_dcp_tile = $(HANDOFF_TILE_VIEWS)/dcp_tile_views.sdc
+
 # Session and comparison: $(1) level, $(2) corner, $(3) folder, $(4) Liberty, $(5) SPEF, $(6) time limit in s
 # The folder is emptied first, so that a session that dies leaves no earlier results behind.
 handoff_liberty = rm -rf $(3)/$(1)_$(2) $(3)/$(1)_$(2).log && mkdir -p $(3) && \
@@ -53,7 +96,7 @@ handoff_liberty = rm -rf $(3)/$(1)_$(2) $(3)/$(1)_$(2).log && mkdir -p $(3) && \
       RUN_SCRIPT=$(ROOT)/scripts/handoff/liberty_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
       HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_TIMING=$(ROOT)/$(3)/$(1)_$(2) \
       HANDOFF_EXTRA_LIBS="$(call handoff_extra_libs,$(1),$(2))" HANDOFF_TIMER_SETUP="$(HANDOFF_TIMER_SETUP_$(1))" \
-      HANDOFF_SDC=$(ROOT)/$(HANDOFF)/$(1)/$(1)_views.sdc HANDOFF_SPEF=$(5) > /dev/null 2>&1; \
+      HANDOFF_SDC=$(ROOT)/$(HANDOFF_VIEWS_SDC_$(1)) HANDOFF_SPEF=$(5) > /dev/null 2>&1; \
     status=$$?; \
     if [ $$status -ne 0 ]; then \
       reason=""; [ $$status -eq 124 ] && reason=", timed out"; \
