@@ -3,11 +3,14 @@
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
-# Take the memories' clock gates off the clock net
-# Each memory clock pin is driven by a clock gate of its own. The tree builder
-# would clock the gates apart from the registers, so the post-tree step hangs
-# each gate on the register tree beside its memory.
-set ::memory_clock_gates {}
+# Size up each memory's clock gate before the tree is built
+# Each memory clock pin must have a gate of its own, whose one-strength cell
+# would take 168 ps into the memory's 25 fF pin at SS. With the gates on the
+# clock net the tree builder balances the memory pins behind them with the
+# registers. A memory pin straight on the clock net would get a tree of its
+# own, which clocks it apart from the registers.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -20,16 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         set gate [$driver getInst]
       }
     }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      utl::error FLW 912 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate."
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [lsearch $gates $gate] >= 0} {
+      utl::error FLW 912 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own."
     }
-    set clock_pin [$gate findITerm CLK]
-    set root [$clock_pin getNet]
-    if {$root eq "NULL"} {
-      utl::error FLW 913 "Clock gate [$gate getName] has no clock."
-    }
-    lappend ::memory_clock_gates [list $clock_pin [$root getName] $iterm]
-    $clock_pin disconnect
+    lappend gates $gate
+    $gate swapMaster $gate_master
   }
 }
-puts "slice_pre_cts: [llength $::memory_clock_gates] memory clock gates off the clock net"
+puts "slice_pre_cts: [llength $gates] memory clock gates sized to [$gate_master getName]"
