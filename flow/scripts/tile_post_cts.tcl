@@ -37,14 +37,23 @@ puts [format "tile_post_cts: top registers at %.1f ps mean at slow, slice regist
   $top_mean $slice_insertion]
 # Each new buffer is sized, together with the one before it, for the arrival
 # nearest the aim, since one BUFx4 step of about 25 ps left the slices' pins
-# 30 ps apart. The repairs that follow must keep these buffers.
-set delay_cells [lmap size {2 3 4 4f 6f 8 12f} {get_lib_cells */BUFx${size}_ASAP7_75t_L}]
+# 30 ps apart. The fastest buffer still adds about 20 ps, so a buffer that
+# misses the aim by more than the pin did without it is taken out again; the
+# faster threshold voltage narrows that step, which left two slices 10 ps
+# late. The repairs that follow must keep these buffers.
+set delay_cells {}
+foreach size {2 3 4 4f 6f 8 12f} {
+  foreach flavor {L SL} {
+    lappend delay_cells [get_lib_cells */BUFx${size}_ASAP7_75t_$flavor]
+  }
+}
 foreach slice [get_cells -filter "ref_name == dcp_slice" *] {
   set pin [get_pins [get_full_name $slice]/core_clk]
   set aim [expr {$top_mean - $slice_insertion}]
   set start [slow_arrival $pin]
   set buffers {}
   while {[llength $buffers] < 8 && $aim - [slow_arrival $pin] >= 3.0} {
+    set miss_before [expr {abs($aim - [slow_arrival $pin])}]
     set box [[[[ord::get_db_block] findInst [get_full_name $slice]] findITerm core_clk] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -76,6 +85,16 @@ foreach slice [get_cells -filter "ref_name == dcp_slice" *] {
     }
     foreach buffer $sized cell $best {
       replace_cell $buffer $cell
+    }
+    if {$best_miss >= $miss_before && [llength $sized] == 1} {
+      set name [get_full_name [lindex $buffers end]]
+      if {$name eq ""} {
+        error "tile_post_cts: no name for the buffer before [get_full_name $pin]"
+      }
+      remove_buffers {*}[list $name]
+      set buffers [lrange $buffers 0 end-1]
+      estimate_parasitics -placement
+      break
     }
     estimate_parasitics -placement
   }
