@@ -254,7 +254,8 @@ include scripts/handoff/handoff.mk
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-slvt check-outline check-slice-utilization \
   check-withdrawn-all check-ir-tile handoff check-liberty check-withdrawn-handoff check-handoff-sdc sim-scan-slice \
   sim-scan-tile sim-xcheck sim-reset-random prove-mutants gatesim-selftest checks-selftest check-ir-selftest \
-  check-liberty-selftest check-withdrawn-handoff-selftest check-handoff-sdc-selftest sim-reset-random-selftest
+  check-liberty-selftest check-withdrawn-handoff-selftest check-handoff-sdc-selftest sim-reset-random-selftest \
+  power-idle power-idle-selftest
 .PHONY: signoff signoff-tile
 signoff-tile: tile-route
 	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-tile: another sign-off runs, waiting"; sleep 60; done

@@ -155,24 +155,29 @@ timing of the tile with each slice's netlist and SPEF under its instance
 with each slice's current spread over its M5 straps (`check-ir-tile`), the
 SLVT share, outline and channels, slice utilization, the withdrawn memory in
 every result and every hand-off file, the hand-off views and their Liberty
-against each layout's own timing (`handoff`, `check-liberty`,
-`check-withdrawn-handoff`), the scan shift simulation through every chain of
-both routed netlists, the four-state simulation in which no control output is
-unknown after reset, the resets from a random start (`sim-scan-slice`,
-`sim-scan-tile`, `sim-xcheck`, `sim-reset-random`), the proofs of the two
-surviving mutants (`prove-mutants`), and the self-tests that show each of
-these checks failing on a bad input (`gatesim-selftest`, `checks-selftest`,
-`check-ir-selftest`, `check-liberty-selftest`,
-`check-withdrawn-handoff-selftest`, `sim-reset-random-selftest`). It takes
-about three hours. `SIGNOFF_ARGS` passes options to both sign-off runs:
-`--record` writes their figures to `runs/signoff.csv`, and `--release`, in a
-run of its own after the record, applies the release bars.
+against each layout's own timing, the hand-off SDC read in a plain timer
+(`handoff`, `check-liberty`, `check-withdrawn-handoff`, `check-handoff-sdc`),
+the scan shift simulation through every chain of both routed netlists, the
+four-state simulation in which no control output is unknown after reset, the
+resets from a random start (`sim-scan-slice`, `sim-scan-tile`, `sim-xcheck`,
+`sim-reset-random`), the proofs of the two surviving mutants
+(`prove-mutants`), the tile's power with no keys offered (`power-idle`), and
+the self-tests that show each of these checks failing on a bad input
+(`gatesim-selftest`, `checks-selftest`, `check-ir-selftest`,
+`check-liberty-selftest`, `check-withdrawn-handoff-selftest`,
+`check-handoff-sdc-selftest`, `sim-reset-random-selftest`,
+`power-idle-selftest`). It takes about three hours. Its last lines give each
+level's verdict as the command gave it, with what did not pass, and the
+project steps that passed and failed. `SIGNOFF_ARGS` passes options to both
+sign-off runs: `--record` writes their figures to `runs/signoff.csv`, and
+`--release`, in a run of its own after the record, applies the release bars.
 
 Other targets: `make slice-route slice-views` (the slice to GDS and its LEF,
 Liberty and SPEF for each corner), `make tile-route tile-views` (the tile to
 GDS and its LEF, Liberty and SPEF for each corner), `make handoff` (both
 levels' GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/` with a
-manifest), `make setup` (the run-time platform copy without the withdrawn
+manifest), `make power-idle` (the tile's power with both clocks running and no
+keys offered, from a gate-level idle run and the router's power analysis), `make setup` (the run-time platform copy without the withdrawn
 `fakeram_256x64`). Results go to `build/`, which you can make a link to a
 scratch disk. Every stage runs again when the content of its inputs changes.
 
