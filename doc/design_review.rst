@@ -6,8 +6,11 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault shown by a failing case, with the fix that
 the design now takes and the test or run that covers it. Rows R1 to R12 and L1
-to L4 come from the review of the first plan, and rows S1 to S6 from the review
-of the design after those fixes.
+to L4 come from the review of the first plan, rows S1 to S6 from the review
+of the design after those fixes, and rows G1 to G8 from the review of the
+memory clock gating of Release 1.2, for which the specification, the
+proposed change and the requirements went to a reviewer who had not taken
+part in it.
 
 A fault is serious when it can hang the tile, lose or corrupt data or miss a
 target, moderate when it gives a wrong result in a corner case or leaves a
@@ -211,7 +214,88 @@ budget that binds, and minor when it changes no result.
      - Testbench runs ahb and resets (reset values, access in the first cycle
        after the release); gate-level runs from random starts.
 
+   * - G1
+     - The post-tree step hangs each memory's clock gate where a clock buffer
+       stood, but the wrapper's gate has one-strength drive. Into a 25 fF
+       memory clock pin it takes 168 ps at SS with a 348 ps slew, against the
+       60 ps clock-pin slew limit, and clocks the memories 80 to 160 ps after
+       the registers.
+     - serious
+     - Each memory's gate is sized to the eight-strength cell before the
+       tree and left on the clock net, so that the tree builder balances the
+       memory pins behind the gates with the registers. A four-strength gate
+       hung on the tree after it still left the memories up to 56 ps late,
+       and hanging the gates on the leaves' parents spread the slice's
+       registers over 24 ps.
+     - Memory clock arrivals in the slice flow's final timing report (196.4
+       to 204.5 ps at SS against registers from 192.9 to 206.9 ps), sign-off
+       ``clocks`` and ``slack`` at both levels.
+   * - G2
+     - The mutant proofs turn clock gates into enables, which converts only
+       flops, so a gate that clocks a memory keeps its latch and the proof
+       script stops. The surviving mutant's source line also moved.
+     - moderate
+     - The memories are deleted first, so their gates go with them, and the
+       mutant's line follows the RTL.
+     - ``make prove-mutants``.
+   * - G3
+     - Once the table is marked full, the engine stays in its place step
+       until a clear, so its gate term keeps one bank a slice clocked on every
+       edge, about 2 mW a slice. The workload never fills the table, so
+       sign-off's power would not show it.
+     - minor
+     - The place step enables a gate only while the table is not full.
+     - Cuckoo unit testbench, which fills the table twice with the assertion
+       that a bank is clocked whenever it is accessed.
+   * - G4
+     - The memories' 50 ps input hold now counts from the gated clock pin.
+       With a slow gate the memory clock moves later by about 60 ps at FF,
+       beyond what the hold repair can mend.
+     - moderate
+     - The gate is sized as in G1, and the flow's hold repair runs on the
+       gated clocks.
+     - Sign-off hold at FF of the slice and flat hold of the tile.
+   * - G5
+     - The latest memory clock pin sets the slice view's clock-tree path, by
+       which the top's tree balances each slice, so a later gate moves the
+       whole top's tree and the tile's skew over all registers.
+     - moderate
+     - The gate is sized and balanced as in G1, and the tile's tree, its
+       post-route ECO and the skew trim run again on the new views.
+     - ``make check-clock-tree`` and ``make check-flat-timing``, tile
+       sign-off.
+   * - G6
+     - In four-state simulation a gated read port's data stays unknown until
+       its first enabled read, where it used to become known at the first
+       idle edge, and merged logic could pass the unknown on.
+     - minor
+     - None needed. Every consumer is qualified by a valid bit.
+     - ``make sim-xcheck`` on the routed slice, which passes.
+   * - G7
+     - A 1R1W port now sees no edge without a read, so the models' random data
+       on an idle edge can no longer expose logic that reads a port one cycle
+       late. The tests are weaker there.
+     - minor
+     - None. The models stay as they are, and the weakness is listed.
+     - Not covered. The mutant run of the testbench is the nearest check.
+   * - G8
+     - If synthesis merged the four filter read gates or write gates, which
+       share one enable, the pre-tree step would find one gate for several
+       memory pins.
+     - minor
+     - The pre-tree step stops with an error when a memory clock pin is not
+       driven by a gate of its own, and logs the gate count.
+     - The slice flow's log (14 memory clock gates sized).
+
 These cases were worked through and gave no failing case: repeats of one key in
 successive beats, one key in several lanes of a beat, an entry that moves
 between ways while it is looked up, and the filter and sketch forwarding
-through the pipeline.
+through the pipeline. For the memory clock gating: the paths to the gates'
+enables and the two tight loops (the gates take no read data, and at SS on
+the routed slice the engine's state loop has +127.4 ps, the filter's
+forwarding +114.1 ps and its threshold +39.8 ps, against +123.7, +83.0 and
++35.3 ps in Release 1.1), the lookup compare, the engine's capture, the
+filter and sketch consumers, a read in the first cycle after a long gated
+stretch, scan shift and capture with the gates' test enable on ``scan_en``,
+the clear's zeroing writes, a core reset in mid-traffic and power-up with the
+gate latches unknown.

@@ -962,9 +962,11 @@ the final netlist.
 Clock plan
 ----------
 
-Each clock has one tree. The SRAM clock gates are on the core_clk register
-tree, not on a tree of their own: each hangs from the parent of the register
-leaf nearest its memory's clock pin and is placed beside that pin. In the slice the tree is built with M5 wire
+Each clock has one tree. Every SRAM clock pin is behind a clock gate of its
+own, and the gates are sinks of the core_clk register tree, so the tree
+builder balances the memory pins with the registers. A memory pin straight on
+the clock net would get a tree of its own. The slice's tree is bound to 15 ps
+of skew. In the slice the tree is built with M5 wire
 parasitics as its wire setting. The top's tree balances each slice by the
 ``max_clock_tree_path`` of its timing view, the latest register with the late
 derate. The slice's views also give the mean insertion of its registers
