@@ -294,9 +294,113 @@ route of the placed design. Area is that of the placed cells and macros.
      - 256 edges, 256 tracks
      - 0
      - 14,478 of top cells
+   * - 2026-12-25 slice a
+     - as 2026-12-24 e, memory clocks gated, one-strength gates hung on the leaves' parents (commit ``16c5e02``)
+     - routed
+     - +37.4
+     - 0
+     - +13.5
+     - 21 edges, 21 tracks
+     - 0
+     - 7,096
+   * - 2026-12-25 slice b
+     - as a, four-strength gates (commit ``802ba1f``)
+     - routed, sign-off
+     - +60.2 (+78.8 sign-off)
+     - 0
+     - +10.5 (+11.5 sign-off)
+     - 2 edges, 2 tracks
+     - 0
+     - 6,868
+   * - 2026-12-25 slice c
+     - as b, eight-strength gates, full-table fix (commit ``3e456cf``)
+     - routed, sign-off
+     - +36.2 (+52.9 sign-off)
+     - 0
+     - +15.3 (+15.1 sign-off)
+     - 1 edge, 1 track
+     - 0
+     - 6,862
+   * - 2026-12-25 slice d
+     - as c, loaded parents' drivers sized (not kept)
+     - routed
+     - +35.0
+     - 0
+     - +13.4
+     - 1 edge, 1 track
+     - 0
+     - 6,872
+   * - 2026-12-25 slice e
+     - as d, tree bound to 15 ps (not kept)
+     - routed
+     - +28.2
+     - 0
+     - +11.2
+     - 2 edges, 2 tracks
+     - 0
+     - 6,902
+   * - 2026-12-25 slice f
+     - gates on the clock net through the tree, bound to 15 ps (commit ``8393a08``)
+     - routed, sign-off
+     - +34.8 (+49.3 sign-off)
+     - 0
+     - +16.1 (+16.0 sign-off)
+     - 3 edges, 3 tracks
+     - 0
+     - 6,875
+   * - 2026-12-25 tile d
+     - as c, on slice b's views
+     - routed
+     - -8.8
+     - -23.3
+     - +10.0
+     - 132 edges, 132 tracks
+     - 0
+     - 14,099 of top cells
+   * - 2026-12-25 tile e
+     - as c, on slice c's views
+     - routed
+     - -21.2
+     - -31.1
+     - +9.9
+     - 252 edges, 252 tracks
+     - 0
+     - 14,417 of top cells
+   * - 2026-12-25 tile f
+     - as e, ECO ending with threshold swaps (commit ``5987321``)
+     - routed
+     - +6.1
+     - 0
+     - +9.9
+     - 252 edges, 252 tracks
+     - 0
+     - 14,417 of top cells
+   * - 2026-12-25 tile g
+     - as f, on slice f's views
+     - routed
+     - +8.2
+     - not kept
+     - +10.2
+     - 109 edges, 110 tracks
+     - 0
+     - 13,939 of top cells
+   * - 2026-12-25 tile h
+     - as g, slice pins aimed with both threshold voltages (commit ``78b59de``)
+     - routed
+     - +10.4
+     - 0
+     - +11.3
+     - 334 edges, 334 tracks
+     - 0
+     - 14,313 of top cells
 
-Run 2026-12-24 e is the slice's current layout, and 2026-12-23 c its
-floorplan. Runs 2026-12-23 a to e are recorded in *Slice placement, first
+Run 2026-12-25 slice f is the slice's current layout, and 2026-12-23 c its
+floorplan; run 2026-12-25 tile h is the tile's. The runs of 2026-12-25 from
+slice a and tile d on are recorded in *Memory clock gating*. Their figures
+come from each run's flow log, kept in the build's log folder, and from its
+final timing report, which the next run overwrote: tile run g's TNS was not
+read before then. Their area is the flow's design area, less the eight
+slices' 91,272 um2 for the tile, as for runs p and c. Runs 2026-12-23 a to e are recorded in *Slice placement, first
 runs*, runs 2026-12-24 a to c in *Slice clock tree and routing*, runs d and e
 in the commit messages that made them and in ``runs/signoff.csv``, and the
 tile runs in *Tile clock tree, routing and GDS*, from tile e on in *Tile
