@@ -149,7 +149,7 @@ ci-bench:
 -include flow/dcp_tile/tile.mk
 
 # Everything that CI runs, in this order
-CI_TARGETS := setup ci-bench slice-place slice-equiv check-floorplan early-slice tile-synth early-tile check-withdrawn
+CI_TARGETS := setup ci-bench sim-unit sim-unit-mutants slice-place slice-equiv check-floorplan early-slice tile-synth early-tile check-withdrawn
 
 .NOTPARALLEL: ci
 ci: $(CI_TARGETS)
@@ -238,6 +238,7 @@ signoff-slice: slice-route
 include $(TOOLS_DIR)/gatesim.mk
 include $(TOOLS_DIR)/resetsim.mk
 include $(TOOLS_DIR)/idle.mk
+include $(TOOLS_DIR)/unit.mk
 
 # Proofs that the sign-off's two surviving mutants change no output
 .PHONY: prove-mutants

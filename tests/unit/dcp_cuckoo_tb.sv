@@ -5,6 +5,8 @@ module dcp_cuckoo_tb;
   localparam int RANDOM_CYCLES = 12000;
   localparam int CROWDED_POOL = 40;
   localparam int CROWDED_CYCLES = 3000;
+  localparam int KICK_COUNT_BITS = $clog2(MAX_KICKS + 1);
+  localparam int SCAN_CYCLES = 8;
 
   logic                       clock = 1'b0;
   logic                       reset;
@@ -58,6 +60,21 @@ module dcp_cuckoo_tb;
   int queue_peak;
   int full_events;
   int retired_checks;
+
+  // Memory clock gates, indexed by way * 2 + bank
+  logic [3:0] bank_gated_clock;
+  logic [3:0] bank_gate_enable;
+  logic [3:0] bank_gate_open;
+  logic [3:0] bank_clocked;
+  bit         gate_checks;
+  int         gate_cycles;
+  int         gated_edges [4];
+  int         scan_edges;
+
+  // Engine entries
+  int entry_swaps;
+  int stash_checks;
+  int kick_checks;
 
   function automatic logic [TAG_BITS-1:0] random_tag();
     return {$urandom(), $urandom()};
@@ -133,6 +150,74 @@ module dcp_cuckoo_tb;
       engine_stalls += int'((dut.u_engine.state == dut.u_engine.STATE_PLACE || dut.u_engine.state == dut.u_engine.STATE_SWAP) && !dut.u_engine.bank_free && !table_full);
       if (EVICT_QUEUE_DEPTH - int'(queue_free) > queue_peak) begin
         queue_peak = EVICT_QUEUE_DEPTH - int'(queue_free);
+      end
+    end
+  end
+
+  // Check the memory clock gates
+  // Each gate latches its enable while the clock is low, so the enable that
+  // lets an edge through is the one just before that edge: $sampled gives it.
+  assign bank_gated_clock = {dut.u_way1_bank1.gated_clock, dut.u_way1_bank0.gated_clock,
+                             dut.u_way0_bank1.gated_clock, dut.u_way0_bank0.gated_clock};
+  assign bank_gate_enable = {dut.u_way1_bank1.clock_enable, dut.u_way1_bank0.clock_enable,
+                             dut.u_way0_bank1.clock_enable, dut.u_way0_bank0.clock_enable};
+
+  for (genvar memory = 0; memory < 4; memory++) begin : gen_gate_check
+    always @(posedge bank_gated_clock[memory]) begin
+      bank_clocked[memory] = 1'b1;
+      if (gate_checks) begin
+        gated_edges[memory]++;
+        if ($sampled(bank_gate_enable[memory]) !== 1'b1 && $sampled(scan_en) !== 1'b1) begin
+          fail($sformatf("way %0d bank %0d: gated clock rose with its enable and scan_en low", memory / 2, memory % 2));
+        end
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    bank_gate_open = $sampled(bank_gate_enable) | {4{$sampled(scan_en)}};
+  end
+
+  // Check at the falling edge that every open gate let the rising edge through
+  always @(negedge clock) begin
+    if (gate_checks) begin
+      gate_cycles++;
+      for (int memory = 0; memory < 4; memory++) begin
+        if (bank_gate_open[memory] === 1'b1 && !bank_clocked[memory]) begin
+          fail($sformatf("way %0d bank %0d: no gated clock edge with its enable high", memory / 2, memory % 2));
+        end
+      end
+    end
+    bank_clocked = '0;
+  end
+
+  // Count the swaps of each engine entry
+  // An entry goes to the stash after exactly MAX_KICKS swaps, and the engine's
+  // kick count must follow the swaps one by one.
+  always @(posedge clock) begin
+    if ($sampled(reset) || $sampled(clear)) begin
+      entry_swaps = 0;
+    end else begin
+      if ($sampled(dut.stash_push)) begin
+        stash_checks++;
+        if (entry_swaps != MAX_KICKS) begin
+          fail($sformatf("entry %h moved to the stash after %0d swaps, expected %0d", $sampled(dut.u_engine.entry_tag), entry_swaps, MAX_KICKS));
+        end
+      end
+      if ($sampled(dut.pop)) begin
+        entry_swaps = 0;
+      end else if ($sampled(dut.u_engine.swap)) begin
+        entry_swaps++;
+      end
+    end
+  end
+
+  // Compare the kick count with the swaps
+  always @(negedge clock) begin
+    if (!reset && dut.u_engine.state != dut.u_engine.STATE_IDLE) begin
+      kick_checks++;
+      if (dut.u_engine.entry_kicks !== KICK_COUNT_BITS'(entry_swaps)) begin
+        fail($sformatf("entry %h: kick count %0d after %0d swaps", dut.u_engine.entry_tag, dut.u_engine.entry_kicks, entry_swaps));
       end
     end
   end
@@ -257,6 +342,10 @@ module dcp_cuckoo_tb;
     check_result(insert_next);
   endtask
 
+  task automatic report_checks();
+    $display("  checked %0d gated clock edges in %0d cycles, %0d stash moves", gated_edges.sum(), gate_cycles, stash_checks);
+  endtask
+
   // Find keys that all land on a few slots
   task automatic build_crowded_pool();
     logic [TAG_BITS-1:0] tag;
@@ -287,6 +376,7 @@ module dcp_cuckoo_tb;
     flush_pipeline();
     repeat (4) @(negedge clock);
     reset = 1'b0;
+    gate_checks = 1'b1;
 
     // Fill the table with random keys
     $display("phase 1: random keys, queue depth %0d", EVICT_QUEUE_DEPTH);
@@ -303,6 +393,7 @@ module dcp_cuckoo_tb;
     drain();
     $display("phase 1: sweep of %0d keys", model.num());
     sweep();
+    report_checks();
 
     // Clear, then look up old keys
     $display("phase 2: clear");
@@ -333,6 +424,7 @@ module dcp_cuckoo_tb;
     end
     drain();
     sweep();
+    report_checks();
 
     // Reset in mid-traffic
     $display("phase 4: reset in mid-traffic");
@@ -353,10 +445,31 @@ module dcp_cuckoo_tb;
     end
     drain();
     sweep();
+    report_checks();
+
+    // Hold the reset with scan_en high, which opens every gate
+    $display("phase 5: scan_en high for %0d cycles in reset", SCAN_CYCLES);
+    reset = 1'b1;
+    scan_en = 1'b1;
+    scan_edges = gated_edges.sum();
+    repeat (SCAN_CYCLES) @(negedge clock);
+    scan_edges = gated_edges.sum() - scan_edges;
+    scan_en = 1'b0;
+    @(negedge clock);
+    $display("  %0d gated clock edges", scan_edges);
+    if (scan_edges != 4 * SCAN_CYCLES) begin
+      fail($sformatf("%0d gated clock edges with scan_en high, expected %0d", scan_edges, 4 * SCAN_CYCLES));
+    end
 
     $display("lookups %0d, misses %0d, inserts %0d, plain after full %0d", lookups, misses, inserts, plain_misses);
     $display("hits: way 0 %0d, way 1 %0d, queue %0d, stash %0d, engine %0d", hits_way0, hits_way1, hits_queue, hits_stash, hits_engine);
     $display("kicks %0d, stash moves %0d, engine stalls on a lookup bank %0d, queue peak %0d, table full %0d times, retired keys checked %0d", kicks, stash_moves, engine_stalls, queue_peak, full_events, retired_checks);
+    $display("clock gates: %0d cycles checked, gated edges way 0 bank 0 %0d, way 0 bank 1 %0d, way 1 bank 0 %0d, way 1 bank 1 %0d",
+             gate_cycles, gated_edges[0], gated_edges[1], gated_edges[2], gated_edges[3]);
+    $display("kick counts: %0d engine cycles checked, %0d stash moves after %0d swaps each", kick_checks, stash_checks, MAX_KICKS);
+    if (gate_cycles == 0 || gated_edges[0] == 0 || gated_edges[1] == 0 || gated_edges[2] == 0 || gated_edges[3] == 0 || stash_checks != stash_moves || stash_checks == 0 || kick_checks == 0) begin
+      fail("a clock gate or kick check saw nothing to check");
+    end
     if (errors != 0 || hits_way1 == 0 || hits_queue == 0 || hits_stash == 0 || hits_engine == 0 || kicks == 0 || engine_stalls == 0 || full_events != 2) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end
