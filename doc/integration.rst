@@ -41,12 +41,19 @@ Every figure below names the run that made it. The runs are these:
        ``runs/2026-12-25-tile-skew-trim.rst``), which wrote the tile's rows
        of ``runs/signoff.csv``. Its layout keeps the routes of run p and
        trims the clock tree by threshold swaps. Verdict SIGNOFF OPEN: only
-       the IR drop, on the command's ``tool:`` rows. The hand-off views come
-       from this layout.
+       the IR drop, on the command's ``tool:`` rows.
+   * - tile sign-off run 2026-12-25 h
+     - The whole sign-off run of the tile with ``--record`` in
+       ``make signoff`` from a clean checkout of commit ``7a0ee5f``, Release
+       1.2 (run 2026-12-25 tile h, described in
+       ``runs/2026-12-25-memory-clock-gating.rst``), which wrote the tile's
+       rows of ``runs/signoff.csv``. Its slices gate each memory clock pin by
+       its accesses. Verdict SIGNOFF OPEN: only the IR drop, on the command's
+       ``tool:`` rows. The hand-off views come from this layout.
    * - slice sign-off run
-     - The whole sign-off run of the slice on the layout of run 2026-12-24 e
-       (``runs/README.rst``), repeated with ``--record`` in the same
-       ``make signoff`` and with ``--release``. Verdict SIGNOFF PASS.
+     - The whole sign-off run of the slice with ``--record`` in the same
+       ``make signoff``, on the layout of run 2026-12-25 slice f
+       (``runs/README.rst``). Verdict SIGNOFF PASS.
    * - tile timing session
      - A timing session at SS on the routed DEF of the layout of commit
        ``c07cc26``, with the SS parasitics of tile sign-off run 2 and
@@ -54,7 +61,7 @@ Every figure below names the run that made it. The runs are these:
        tile sign-off run 2 it reads the same slack.
    * - release timing session
      - A timing session at SS on the routed layout of tile sign-off run
-       2026-12-25 c, with that run's SS parasitics and
+       2026-12-25 h, with that run's SS parasitics and
        ``constraints/dcp_tile_func.sdc``.
    * - slice timing session
      - A timing session at SS on the routed DEF of run 2026-12-24 e, with the
@@ -131,7 +138,7 @@ Pins
 ----
 
 The die is 493.776 x 254.34 um. The table gives the signal pins of the routed
-layout of tile sign-off run 2026-12-25 c by edge, read from its
+layout of tile sign-off run 2026-12-25 h by edge, read from its
 DEF, with each pin's placed position from the die's lower-left corner.
 
 .. list-table::
@@ -157,32 +164,32 @@ DEF, with each pin's placed position from the die's lower-left corner.
      - ``pt_in_valid``, ``pt_in_data[511:0]``
      - 513
      - M4, M6
-     - y 101.01 to 153.13
+     - y 101.48 to 153.13
    * - east
      - ``pt_out_valid``, ``pt_out_data[511:0]``
      - 513
      - M4, M6
-     - y 101.26 to 153.04
+     - y 101.58 to 153.04
    * - south
      - ``ahb_*``
      - 93
      - M7
-     - x 189.97 to 244.37
+     - x 189.97 to 245.26
    * - south
      - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
      - 4
      - M7
-     - x 228.50 to 242.19
+     - x 228.75 to 242.58
    * - south
      - ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
      - 81
      - M7
      - x 186.90 to 306.83
 
-That is 2,232 signal pins. The clock pins are at x = 230.54 um
-(``core_clk``) and 228.50 um (``fabric_clk``), and the resets at 241.94 um
-(``core_rst_n``) and 242.19 um (``fabric_rst_n``). ``key_valid`` and
-``key_ready`` stand at x = 214.80 and 214.93 um in the middle of the key
+That is 2,232 signal pins. The clock pins are at x = 230.67 um
+(``core_clk``) and 228.75 um (``fabric_clk``), and the resets at 242.45 um
+(``core_rst_n``) and 242.58 um (``fabric_rst_n``). ``key_valid`` and
+``key_ready`` stand at x = 214.03 and 214.16 um in the middle of the key
 pins, and ``code_valid`` and ``code_ready`` at x = 267.41 and 267.28 um among
 the code pins. The supply pins are given under *Power*.
 
@@ -338,8 +345,9 @@ The release timing session gives these paths at SS with the full 420 ps
 outside. The arrival at the port includes the modelled ``BUFx4_ASAP7_75t_R``
 driver, which adds 19 to 22 ps after the 420 ps. Each gate drives a clock
 tree of its own, so the capture clock reaches a gate earlier than the
-registers (267.2 ps after the edge at lane 1's gate, early arrival), against
-446.3 ps at the reference of the port delay (late arrival).
+registers (306.1 ps after the edge at lane 1's gate and 274.5 ps at the
+output gate, early arrival), against 462.0 ps at the reference of the port
+delay (late arrival).
 
 .. list-table::
    :header-rows: 1
@@ -352,59 +360,60 @@ registers (267.2 ps after the edge at lane 1's gate, early arrival), against
      - budget left (ps)
    * - ``u_merge.u_out_gate``
      - 5
-     - 172.4
-     - 54.1
-     - 61.1
+     - 172.7
+     - 79.3
+     - 14.2
    * - ``u_merge.g_assembly[0].u_gate``
      - 6
-     - 208.5
-     - 52.6
-     - 29.4
+     - 198.6
+     - 52.5
+     - 49.9
    * - ``u_merge.g_assembly[1].u_gate``
      - 8
-     - 203.9
-     - 49.3
-     - 37.6
+     - 201.8
+     - 51.5
+     - 47.9
    * - ``u_merge.g_assembly[2].u_gate``
      - 7
-     - 206.6
-     - 50.7
-     - 33.4
+     - 208.4
+     - 51.7
+     - 41.2
    * - ``u_merge.g_assembly[3].u_gate``
      - 7
-     - 211.2
-     - 53.0
-     - 55.6
+     - 206.5
+     - 51.5
+     - 43.3
    * - ``u_merge.g_assembly[4].u_gate``
      - 8
-     - 211.6
-     - 53.1
-     - 54.5
+     - 208.0
+     - 52.1
+     - 41.2
    * - ``u_merge.g_assembly[5].u_gate``
      - 7
-     - 210.6
-     - 52.5
-     - 56.7
+     - 207.8
+     - 51.9
+     - 40.6
    * - ``u_merge.g_assembly[6].u_gate``
      - 7
-     - 212.8
-     - 53.1
-     - 53.8
+     - 209.4
+     - 52.3
+     - 38.7
    * - ``u_merge.g_assembly[7].u_gate``
      - 6
-     - 214.3
-     - 56.1
-     - 53.9
+     - 209.6
+     - 54.5
+     - 36.3
 
 The budget left is the setup slack, so ``code_ready`` may arrive at most
-29.4 ps later than its budget allows before a gate fails, at lane 0's gate.
-In the tile timing session on the layout of commit ``c07cc26`` the least was
-24.5 ps, at lane 1's gate.
+14.2 ps later than its budget allows before a gate fails, at the output
+gate, whose setup time grows to 79.3 ps with the slew at its enable; this is
+the tile's worst setup path. On Release 1.1's layout the least was 29.4 ps,
+at lane 0's gate.
 
 Clocks
 ------
 
-Tile sign-off run 2026-12-25 c measured the insertion delay of each clock as the mean
+Tile sign-off run 2026-12-25 h measured the insertion delay of each clock as the mean
 arrival at the top's registers, and the port skew as the largest distance of
 a port register from that mean. The window is 5% of the period.
 
@@ -418,47 +427,48 @@ a port register from that mean. The window is 5% of the period.
      - window (ps)
    * - ``core_clk``
      - SS
-     - 425.6
-     - 15.6
+     - 430.5
+     - 10.0
      - 46.85
    * - ``core_clk``
      - TT
-     - 317.0
-     - 12.0
+     - 325.5
+     - 9.0
      - 46.85
    * - ``core_clk``
      - FF
-     - 256.8
-     - 11.0
+     - 266.6
+     - 10.8
      - 46.85
    * - ``fabric_clk``
      - SS
-     - 206.0
-     - 2.0
+     - 240.3
+     - 3.1
      - 125
    * - ``fabric_clk``
      - TT
-     - 150.5
-     - 1.9
+     - 176.9
+     - 3.1
      - 125
    * - ``fabric_clk``
      - FF
-     - 120.3
-     - 1.8
+     - 142.6
+     - 3.5
      - 125
 
-The functional mode has 2,443 port registers on ``core_clk`` and 543 on
+The functional mode has 2,446 port registers on ``core_clk`` and 543 on
 ``fabric_clk``. In shift mode every register on a chain counts as a port
-register, and the port skew is at most 15.6 ps on ``core_clk`` and 3.0 ps on
+register, and the port skew is at most 13.9 ps on ``core_clk`` and 3.5 ps on
 ``fabric_clk`` against a 500 ps window. The largest clock-pin slew is
-49.7 ps at TT, against 60 ps. The Liberty arcs of the tile count from its
+47.7 ps at TT, against 60 ps. The Liberty arcs of the tile count from its
 clock pins and include the insertion delay. Inside each slice, the mean of
-the registers is 167.8 ps after the slice's clock pin at SS in the slice's own
+the registers is 188.4 ps after the slice's clock pin at SS in the slice's own
 views, and the tile delays each slice's pin so that this mean meets the
 top's registers. Over the top's and the slices' registers together the skew
-is 27.8 ps at SS and 25.1 ps at FF, and the two means lie 1.0 ps apart at SS
-(``make check-clock-tree`` in the same ``make signoff``), against the
-specification's 30 ps.
+is 25.7 ps at SS and 29.2 ps at FF, and the two means lie 1.2 ps apart at SS
+and 5.7 ps at FF (``make check-clock-tree`` in the same ``make signoff``),
+against the specification's 30 ps. Each memory clock pin sits behind its own
+clock gate, which the slice's tree balances with the registers.
 
 Resets
 ------
@@ -528,7 +538,7 @@ the pad's centre height and 5 um above and below
    * - VSS
      - where i + j is odd, 100 bumps
 
-The current is the power of tile sign-off run 2026-12-25 c divided by 0.7 V. The run
+The current is the power of tile sign-off run 2026-12-25 h divided by 0.7 V. The run
 took its activity from the testbench's workload run at TT, and counted each
 slice at the power of the slice sign-off run. The same current flows in
 through VDD and out through VSS.
@@ -540,20 +550,24 @@ through VDD and out through VSS.
      - power (mW)
      - current a net (mA)
    * - one ``dcp_slice``
-     - 73.8
-     - 105.4
+     - 54.3
+     - 77.6
    * - eight slices
-     - 590.3
-     - 843.3
+     - 434.7
+     - 621.1
    * - the top's cells
-     - 39.2
-     - 55.9
+     - 39.5
+     - 56.4
    * - the tile
-     - 629.5
-     - 899.2
+     - 474.2
+     - 677.5
    * - one bump, on average over the net's 100
      -
-     - 9.0
+     - 6.8
+   * - the tile with no keys offered (``make power-idle``, own figure,
+       without the memories' locked budgets)
+     - 47.8
+     - 68.3
 
 The static drop that the tile may add is 2.0% of the supply in the top and
 1.0% in the slices, and the drop above M9 is the chip's.
@@ -568,45 +582,45 @@ The static drop that the tile may add is 2.0% of the supply in the top and
      - run
    * - ``dcp_slice``
      - 1.0%
-     - 0.29% (2.0 mV)
-     - 0.37% (2.58 mV)
-     - slice sign-off run, passes
+     - 0.18% (1.26 mV)
+     - 0.27% (1.86 mV)
+     - slice sign-off run of Release 1.2, passes
    * - ``dcp_tile``, slices' current spread
      - 2.0%
-     - 1.85% (13.0 mV)
-     - 1.93% (13.5 mV)
-     - ``make check-ir-tile`` on the layout of run 2026-12-25 c, passes
+     - 1.40% (9.82 mV)
+     - 1.37% (9.60 mV)
+     - ``make check-ir-tile`` on the layout of run 2026-12-25 h, passes
    * - ``dcp_tile`` with ``dcp_slice``
      - 3.0%
-     - 2.22%
-     - 2.30%
-     - the two rows above, added
+     - 1.67%
+     - 1.64%
+     - ``make check-ir-tile``, which adds the slice's larger figure
    * - ``dcp_tile``, the spine's cells
      - 2.0%
-     - 0.54% (3.8 mV)
-     - 0.49% (3.4 mV)
-     - tile sign-off run 2026-12-25 c
+     - 0.54% (3.74 mV)
+     - 0.52% (3.64 mV)
+     - ``make check-ir-tile`` on the layout of run 2026-12-25 h
    * - ``dcp_tile``, sign-off's figure
      - 2.0%
-     - 3.02% (21.1 mV)
-     - 2.73% (19.1 mV)
-     - tile sign-off run 2026-12-25 c, open
+     - 2.22% (15.6 mV)
+     - 2.01% (14.1 mV)
+     - tile sign-off run 2026-12-25 h, open
 
-Tile sign-off run 2026-12-25 c places each slice's whole current at one node at the
-slice's centre, and its worst drop lies there, which no buildable grid
+Tile sign-off run 2026-12-25 h places each slice's whole current at one node
+at the slice's centre, and its worst drop lies there, which no buildable grid
 shows. ``make check-ir-tile`` spreads each slice's current over its M5 straps
 in proportion to the slice's own current map. Its worst points are the
-slices' taps nearest the die's edges, 1.85% in ``u_slice4`` at the west edge
-on VDD and 1.93% in ``u_slice6`` at the south edge on VSS. These figures hold
-only with the bump array above, whose outer pads end 1.4 um inside the die's
-west and east edges. On a 50 um array the drop over the slices was 3.5% and
-4.4% with the same grid.
+slices' taps nearest the die's edges, 1.40% on VDD and 1.37% on VSS, both in
+``u_slice4`` at the west edge. These figures hold only with the bump array
+above, whose outer pads end 1.4 um inside the die's west and east edges. On a
+50 um array the drop over the slices was 3.5% and 4.4% with the same grid, at
+Release 1.0's power.
 
 What is not signed off
 ----------------------
 
 The tile is not signed off. The open items stand in ``signoff/pending``. The
-figures are those of tile sign-off run 2026-12-25 c and of the project's
+figures are those of tile sign-off run 2026-12-25 h and of the project's
 checks in the same ``make signoff``.
 
 .. list-table::
@@ -622,8 +636,8 @@ checks in the same ``make signoff``.
 
 Every other project check in that ``make signoff`` passes, the clock tree
 and the Liberty views against the layout's timing among them. Flat timing of
-the tile with each slice's netlist and SPEF passes: setup +10.6 ps at SS and
-hold +9.4 ps at FF (``make check-flat-timing``). Use the
+the tile with each slice's netlist and SPEF passes: setup +13.7 ps at SS and
+hold +9.8 ps at FF (``make check-flat-timing``). Use the
 views as estimates until the README reports a passing sign-off at both
 levels.
 
@@ -723,6 +737,12 @@ the hit select.
    * - eviction queue entries
      - ``i3_lookup_code[4]``
      - +277.4
+
+On the slice of Release 1.2 (run 2026-12-25 slice f, with its sign-off SS
+parasitics), whose memory clocks are gated, the same starts read: bank
+select +117.2 ps, search tag +100.7 ps, SRAM data +204.7 to +221.5 ps, the
+entry in flight +157.4 ps, the stash +252.3 ps and the eviction queue
++217.3 ps.
 
 The worst cuckoo read path therefore has +71.3 ps. From the SRAM data of way 0
 bank 1 to the I3 flop takes 436.9 ps, inside the 669 ps that the

@@ -954,10 +954,22 @@ The drops of the two levels add, so the budget is divided between them:
 Macro power is budgeted at 2.0 mW per single-port and 3.0 mW per 1R1W, which is
 23 mW a slice and 184 mW for the tile. Sign-off adds each macro's budget to
 the power that the macro's Liberty view gives it at the workload's activity,
-41.6 mW a slice, nearly all internal power at the clock pin. A slice's memory
-power is therefore 64.6 mW of its 73.8 mW, and each VDD bump carries about
-9 mA. The logic's share comes from the testbench's workload activity on
-the final netlist.
+which is nearly all internal power at the clock pins. With each clock pin
+gated by its accesses that is 22.9 mW a slice (41.6 mW with the pins on
+``core_clk``), so a slice's memory power is 45.9 mW of its 54.3 mW. The
+power goals are 60 mW a slice and 520 mW for the tile at TT on the
+workload; Release 1.2 reads 54.3 mW and 474.2 mW, and each VDD bump carries
+about 6.8 mA. The logic's share comes from the testbench's workload activity
+on the final netlist.
+
+With both clocks running and no keys offered (the key link idle after reset,
+the AHB slave idle) the tile draws 47.8 mW at TT on Release 1.2's layout,
+against 373.4 mW on Release 1.1's, of which 333.3 mW were the memories'
+clock pins. These are the project's own figures from ``make power-idle`` (a
+gate-level idle run of 3,000 core cycles of the routed netlists and the
+router's power analysis), without the memories' locked budgets: Release
+1.2's from its ``make signoff``, Release 1.1's from a clean-checkout rebuild
+of commit ``4f93131``.
 
 Clock plan
 ----------

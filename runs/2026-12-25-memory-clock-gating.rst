@@ -247,6 +247,48 @@ instance (23 mW a slice).
      - none
      - 0.11
 
-The gates save 18.7 mW of the memories' own power in each slice. The tile's
-figure and the tile's power with no keys offered are given with the release
-run in the README.
+The gates save 18.7 mW of the memories' own power in each slice.
+
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``7a0ee5f`` in 2 h 40 min. Its layouts equal those of slice run f and tile
+run h byte for byte (the DEF files have the same checksums), and its last
+lines read::
+
+    signoff: dcp_slice SIGNOFF PASS, 28 checks passed, 6 with nothing to judge
+    signoff: dcp_tile SIGNOFF OPEN, 28 checks passed, 5 with nothing to judge; not passed: ir open (drop/VDD pending, drop/VSS pending)
+    signoff: 30 steps passed, 0 failed
+    signoff: not signed off: dcp_tile
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Release 1.1
+     - Release 1.2
+   * - tile ``power_mw`` at TT, workload
+     - 629.5
+     - 474.2 (goal 520)
+   * - slice ``power_mw`` at TT, workload
+     - 73.8
+     - 54.3 (goal 60)
+   * - tile with no keys offered, ``make power-idle``
+     - 373.4 (333.3 in the memories)
+     - 47.8 (9.3 in the memories)
+   * - tile setup at SS, hold at FF
+     - +10.5, +9.4
+     - +14.2, +9.8
+   * - skew over all registers, SS and FF
+     - 27.8, 25.1
+     - 25.7, 29.2
+   * - sign-off's IR figure, VDD and VSS (open)
+     - 3.02%, 2.73%
+     - 2.22%, 2.01%
+
+Sign-off's ir check, run again at version 1.6d, still places each slice's
+current at one node, so its two rows stay pending as a fault of the command;
+``make check-ir-tile`` reads 1.40% and 1.37% for the top. The idle figure of
+Release 1.1 was measured by the same bench and script on the clean-checkout
+build of ``4f93131``.

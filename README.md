@@ -10,90 +10,98 @@ a two-way cuckoo table with an eviction queue and a stash in nine SRAM macros
 (72 in the tile). The top also merges the results, switches each of 16 columns
 between dictionary and plain encoding from the merged distinct-count estimates,
 carries a 513-bit pass-through bus in two register stages and holds the
-AHB-Lite registers on the fabric clock.
-
-The design is **not signed off**. Release 1.1 is commit `4f93131`; its
-figures come from `make signoff` with `--record` from a clean checkout of that
-commit (run 2026-12-25 tile c). The slice `dcp_slice` gives SIGNOFF PASS. The
-tile `dcp_tile` gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, timing and the
-rest among them, and only the static IR drop (ir) is open, as a fault of the
-command, which places each hardened slice's current at one node
-(`signoff/pending`, rows starting with `tool:`). The project's own IR check
-with the slices' current spread over their straps (`make check-ir-tile`)
-stands in for it and passes. Every project check in the same `make signoff`
-passes, the skew over all the tile's registers (27.8 ps at SS) and the tile's
-Liberty views against its layout among them. Release 1.0 was commit
-`c8f22f9` (run 2026-12-24 tile p).
-
-The RTL is frozen at commit `f338905`. Later RTL changes need a reason from a
-report, a review or a failing test.
+AHB-Lite registers on the fabric clock. Every memory clock pin is behind a
+clock gate that its own accesses enable.
 
 ![Routed dcp_tile](doc/images/tile_routed.png)
 
 ## Targets and results
 
-Slice and tile figures come from the whole sign-off runs with `--record` in
-`make signoff` from a clean checkout of commit `4f93131` (run 2026-12-25
-tile c), recorded in `runs/signoff.csv` and
-`runs/2026-12-25-tile-skew-trim.rst`, and from the project's own checks in
-the same `make signoff`. Memory timing and power rest
-on the SRAMs' typical-only views and are estimates.
+The figures come from one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit `7a0ee5f`, Release 1.2 (layout of run 2026-12-25 tile h,
+tile sign-off run 2026-12-25 h in the integration notes): the sign-off
+figures as recorded in `runs/signoff.csv` (commit `d81d83f`) and the
+project's own checks in the same run. `runs/2026-12-25-memory-clock-gating.rst`
+records the runs that led to it. Memory timing and power rest on the SRAMs'
+typical-only views and are estimates.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice +49.5 ps; tile +10.5 ps (flat with the slices' netlists +10.6 ps) | sign-off, `make check-flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | met | slice +15.9 ps at FF; tile +9.4 ps at FF (flat +9.4 ps) | sign-off, `make check-flat-timing` |
+| core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice +49.3 ps; tile +14.2 ps (flat with the slices' netlists +13.7 ps) | sign-off, `make check-flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | met | slice +16.0 ps at FF; tile +9.8 ps at FF (flat +9.8 ps) | sign-off, `make check-flat-timing` |
 | keys per cycle, uniform keys | 6.0 or more | 6.38 (workload run); cycle model 6.41 | bench `keys_per_cycle` |
 | key-in to code-out without contention | 14 cycles or fewer | 11 cycles; 18 with eight keys of a beat in one slice | bench `key_to_code_cycles`, `contention_cycles` |
 | SRAM macros | 72, no 256x64 single-port | 72 (9 a slice); the withdrawn shape named in no result | `make check-withdrawn`, `make check-withdrawn-all` |
-| slice cells | about 24,000 | 17,807 synthesized at an eviction-queue depth of 16, 27,455 placed | slice sign-off |
+| slice cells | about 24,000 | 17,821 at sign-off (17,836 cells and macros synthesized) at an eviction-queue depth of 16, 26,751 placed | slice sign-off, `make check-slice-utilization` |
 | top cells | 18,000 (requirements), 122,000 (locked, twice the corrected size) | 62,273 at sign-off | tile sign-off `size` |
-| whole tile | about 210,000 cells | 204,681 at sign-off (62,273 + 8 x 17,801) | tile sign-off `all_levels_cells` |
+| whole tile | about 210,000 cells | 204,841 at sign-off (62,273 + 8 x 17,821) | tile sign-off `all_levels_cells` |
 | outline | about 2:1, die at most 126,000 um2 | 493.78 x 254.34 um, 1.94:1, 125,587 um2 | tile floorplan, sign-off `goals` |
 | channels between slices | 12 um at most | 8.208 um; spine 56.7 um | `make check-outline` |
-| slice utilization | 52% at RTL freeze | 52.1% synthesized, 63.1% routed | `make check-slice-utilization` |
-| SLVT share | 35% of cells at most | slice 1.4%; tile 3.0% | `make check-slvt` |
+| slice utilization | 52% at RTL freeze | 52.1% synthesized, 62.8% routed | `make check-slice-utilization`, slice sign-off |
+| SLVT share | 35% of cells at most | slice 3.8%; tile 4.5% | `make check-slvt` |
 | layers | slices M1 to M5, top to M7, power M8 and M9 | as specified | sign-off `routing` |
 | pins | key and code north, pass-through west and east, AHB south | as specified | `make check-floorplan`, tile floorplan |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.37%; tile with the slices' current spread 1.85% VDD and 1.93% VSS, 2.22% and 2.30% with the slice's; sign-off's own figure 3.02% and 2.73% at the slices' single nodes (a fault of the command, in `signoff/pending`), its spine cells 0.54% and 0.49% | `make check-ir-tile`, sign-off `ir` |
-| clock skew, port skew, clock-pin slew | 30 ps, 47 ps window, 60 ps | slice 13.3 ps, 7.4 ps, 35.4 ps; tile port skew 15.6 ps in `func` and in `shift` at SS (500 ps window in `shift`) and clock-pin slew 49.7 ps pass at sign-off, which also records 27.4 ps of skew over the top's registers; over the top's and the slices' registers 27.8 ps at SS and 25.1 ps at FF | sign-off `clocks`, `make check-clock-tree` |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.27%; tile with the slices' current spread 1.40% VDD and 1.37% VSS, 1.67% and 1.64% with the slice's; sign-off's own figure 2.22% and 2.01% at the slices' single nodes (a fault of the command, in `signoff/pending`), the spine's cells 0.54% and 0.52% | `make check-ir-tile`, sign-off `ir` |
+| clock skew, port skew, clock-pin slew | 30 ps, 47 ps window, 60 ps | slice 13.1 ps, 8.0 ps, 33.1 ps; tile port skew 10.0 ps in `func` and 11.6 ps in `shift` at SS (500 ps window in `shift`) and clock-pin slew 47.7 ps at sign-off, which also records 25.5 ps of skew over the top's registers; over the top's and the slices' registers 25.7 ps at SS and 29.2 ps at FF | sign-off `clocks`, `make check-clock-tree` |
 | scan | full scan, one clock a chain | slice 4 chains (1,234 or 1,235 flops) shift in simulation on the routed netlist; tile 8 top chains and 32 through the slices shift on the routed netlist | `make sim-scan-slice sim-scan-tile` |
 | resets | each alone and both together at their minimum lengths, from a random start | 24 runs on the RTL and the routed tile pass (3 orders, 4 seeds each) | `make sim-reset-random` |
-| equivalence, RTL | final netlist equal to RTL | both levels pass `equiv` and `rtl`; at the tile, 8 of 58,098 compare points rest on 20,000 random cycles, not a proof | sign-off |
-| coverage, mutants | 90% lines and branches, 85% of mutants | tile 99.7% and 99.5%, 29 of 30; slice 100%, 28 of 30; the two tile survivors proved to change no output (`make prove-mutants`) | sign-off, CI |
-| power | reported | tile 629.5 mW at TT on the workload (590.3 mW in the slices) | sign-off `power` |
-| sign-off | SIGNOFF PASS at every level | slice PASS (with `--release` too); tile OPEN, only ir on its `tool:` rows (FAIL on them alone with `--release`) | `make signoff` |
+| equivalence, RTL | final netlist equal to RTL | both levels pass `equiv` and `rtl`; 3 of 15,953 compare points of the slice and 6 of 58,098 of the tile rest on 20,000 random cycles, not a proof (see *Open items*) | sign-off |
+| coverage, mutants | 90% lines and branches, 85% of mutants | tile 99.7% and 99.5%, 29 of 30, its two survivors proved to change no output (`make prove-mutants`); slice 100% and 100%, 27 of 30, its three survivors caught by unit testbenches added after the release commit (`make sim-unit-mutants`, commit `4e60506`) | sign-off, CI |
+| power at TT on the workload | slice 60 mW, tile 520 mW at most (goals) | slice 54.3 mW; tile 474.2 mW (434.7 mW in the slices) | sign-off `power`, `goals` |
+| power with no keys offered | reported | 47.8 mW at TT, both clocks running (own figure, without the memories' locked budgets; 373.4 mW on Release 1.1's layout) | `make power-idle` |
+| sign-off | SIGNOFF PASS at every level | slice PASS; tile OPEN, only ir on its `tool:` rows | `make signoff`, `signoff run --release` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `4f93131`. Its figures above come from one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit
-(run 2026-12-25 tile c, tile sign-off run 2026-12-25 c in the integration
-notes). It changes two things against Release 1.0 (`c8f22f9`):
+Release 1.2 is commit `7a0ee5f`. The slice `dcp_slice` gives SIGNOFF PASS
+(28 checks). The tile `dcp_tile` gives SIGNOFF OPEN: 28 checks pass, and
+only the static IR drop (ir) is open, on its two `signoff/pending` rows,
+whose reason starts with `tool:` (see *Open items*). The design is therefore
+not signed off at the tile. The record of both runs is commit `d81d83f`,
+which changes no input of the layout. Every project step of the
+same `make signoff` passed (30 steps, listed under *Building and testing*),
+and its last lines read SIGNOFF PASS for the slice and SIGNOFF OPEN for the
+tile with only ir open. Release 1.1 (`4f93131`, run 2026-12-25
+tile c) and Release 1.0 (`c8f22f9`) stay buildable from their commits.
 
-- The post-route ECO ends by trimming the tails of the top's clock tree with
-  threshold-voltage swaps of 83 clock cells, which keep every route
-  (`flow/scripts/tile_skew_trim.tcl`). The skew over all the tile's
-  registers falls from 33.4 to 27.8 ps at SS and from 28.0 to 25.1 ps at FF;
-  flat setup is +10.6 ps and hold +9.4 ps.
-- The tile's Liberty views are written, and checked, with the inputs of a gate
-  that share a net timed one by one, as sign-off's timer does, and without the
-  check at the fabric reset synchronizer's first stage, whose `-to`
-  exceptions a timing model cannot hold. `make check-liberty` now passes at
-  both levels and all three corners (the tile within 0.98 ps).
+Release 1.1's sign-off power put 41.6 mW of the slice's 73.8 mW in the nine
+memories' clock pins, charged on every edge whether accessed or not. That
+report is the reason for the one RTL change after RTL freeze (commit
+`f338905`): each memory clock pin is now gated by its accesses, a 1R1W's
+read and write clocks by their own enables and a cuckoo bank's clock by its
+lookup claim or the eviction engine's registered state, off the engine's
+read loop. The specification gives the gate enables, and the design review
+gives the reviewer's cases (rows G1 to G8). To close the layout on it:
 
-SIGNOFF PASS for `dcp_slice` (27 checks) and SIGNOFF OPEN for `dcp_tile`
-(28 checks passed, only ir open on its `tool:` rows). The record is in
-`runs/signoff.csv`, committed as `49c1e74`, which changes no input of the
-layout. On that commit `signoff run --release` gives SIGNOFF PASS for
-`dcp_slice` (28 checks, the record among them). For `dcp_tile` it gives
-SIGNOFF FAIL with 29 checks passed, the record among them, and only ir
-failed, on the two `tool:` rows, since the release bars allow no open item. Every project step of that `make signoff` passed: flat
-timing, the clock tree, the IR drop with the slices' current spread, SLVT
-share, outline, slice utilization, the withdrawn memory in every result and
-hand-off file, the hand-off views and their Liberty check, scan shift through
-all 40 of the tile's chains, the four-state check, the 24 random-start reset
-runs, the mutant proofs and the self-tests.
+- The memories' gates are sized to the eight-strength cell before the
+  slice's tree and left on the clock net, so that the tree builder balances
+  the memory pins behind them with the registers, and the slice's tree is
+  bound to 15 ps of skew.
+- The tile's post-route ECO ends with threshold-voltage swaps judged on the
+  final wires, and the buffers before each slice's clock pin choose among
+  two threshold voltages and are taken out where they overshoot.
+- The hand-off SDC reads without the sign-off installation (one file a level,
+  mode and corner, every port delay on its reference pin), `make signoff`
+  ends with each level's verdict as the command gave it, and the tile's
+  power with no keys offered is measured by `make power-idle`.
+
+| figure | Release 1.1 | Release 1.2 | source |
+|---|---|---|---|
+| tile power at TT, workload | 629.5 mW | 474.2 mW | tile sign-off `power` |
+| slice power at TT, workload | 73.8 mW | 54.3 mW | slice sign-off `power` |
+| the nine memories of a slice, Liberty power | 41.6 mW | 22.9 mW | slice sign-off `power/instances.tsv` |
+| tile power with no keys offered, TT | 373.4 mW | 47.8 mW | `make power-idle` (own figure) |
+| tile setup at SS, hold at FF | +10.5 ps, +9.4 ps | +14.2 ps, +9.8 ps | tile sign-off |
+| slice setup at SS, hold at FF | +49.5 ps, +15.9 ps | +49.3 ps, +16.0 ps | slice sign-off |
+| skew over all registers, SS and FF | 27.8 ps, 25.1 ps | 25.7 ps, 29.2 ps | `make check-clock-tree` |
+| static IR drop, top with the slices spread, VDD and VSS | 1.85%, 1.93% | 1.40%, 1.37% | `make check-ir-tile` |
+| static IR drop, sign-off's figure, VDD and VSS | 3.02%, 2.73% | 2.22%, 2.01% | tile sign-off `ir` (open) |
+| cells: top, slice, whole tile | 62,273, 17,801, 204,681 | 62,273, 17,821, 204,841 | sign-off `size`, `all_levels_cells` |
+| cell area: top, slice | 14,478 um2, 4,050 um2 | 14,314 um2, 3,995 um2 | sign-off `cell_area_um2` |
+
+Release 1.1's figures come from its own `make signoff` (run 2026-12-25 tile
+c), except its idle power, which `make power-idle` measured on a rebuild of
+commit `4f93131` from a clean checkout.
 
 `make handoff` builds what chip integration receives into `build/handoff/`,
 with a manifest that lists each file with its level, corner or mode, the
@@ -102,8 +110,71 @@ memories as the kit's empty stubs) and of the slice, the LEF abstract of each
 level, Liberty views of each level at SS, TT and FF, each written in a session
 with one corner loaded from an SDC without `set_driving_cell`, the netlists
 (`dcp_tile` with `dcp_slice` as a cell, and `dcp_slice`), SPEF of each level
-at each corner, and the SDC of each level in `func` and `shift`.
-`doc/integration.rst` describes them.
+at each corner, and the SDC of each level in `func` and `shift` at each
+corner, written from the routed layout with every port delay on its reference
+pin, so that it reads without the sign-off installation. The same
+`make signoff` rebuilt them and passed their checks. `doc/integration.rst`
+describes them.
+
+## Open items
+
+These are not met, not yet run or known weak. Each failing sign-off item
+also stands in `signoff/pending` with its reason.
+
+- Static IR drop of the tile, sign-off's figure. The ir check places each
+  hardened slice's whole current at one node at the slice's centre, from
+  which it runs along the slice's 0.12 um M5 pin straps, and reads 2.22% on
+  VDD and 2.01% on VSS there, against the top's 2.0%. Command version 1.6d,
+  run again in the `make signoff` of Release 1.2, still does so (its voltage
+  file lists one M1 node for each slice). No grid that a design can build is
+  so, so the item is pending as a fault of the command (`tool:`), and
+  `signoff run --release` of the tile fails on it. The project's check with
+  each slice's current spread over its straps by the slice's own current map
+  (`make check-ir-tile`) stands in and passes (1.40% on VDD and 1.37% on VSS
+  for the top), and the spine's own cells read 0.54% and 0.52%. The grid that
+  this rests on has M8 every 5.4 um for each net and 200 micro-bumps on a
+  25 um pitch, centred on the die; chip integration must provide that bump
+  array.
+- The skew over all the tile's registers passes with 0.8 ps to spare at FF
+  (29.2 ps against 30 ps; 25.7 ps at SS). The post-route trim centres each
+  corner's window on the top's own mean, and the slices' pins are aimed at
+  SS, so at FF the slices' registers lie 5.7 ps after the top's.
+- The tile's hold margin is +9.8 ps at FF, and its setup margin +14.2 ps at
+  SS. Earlier layouts showed that the post-route ECO's results move with the
+  placement draw by several ps; the ECO's closing threshold swaps recover
+  such a miss on the final wires, but the sensitivity itself is not cured.
+- The slice's Liberty views are written with the inputs of a gate that share
+  a net switching together, the timer's default, with which they also feed
+  the tile's layout; sign-off's timer takes them one by one, which read the
+  slice up to about 4 ps faster.
+- Memory power is an estimate. The memories' views charge 1.345 pJ on every
+  clock-pin edge and nothing for an access, and sign-off adds the locked
+  budgets of 2.0 and 3.0 mW an instance (23 mW a slice, 184 mW a tile) to
+  their Liberty power at every activity.
+- A 1R1W port now sees no clock edge without a read, so the models' random
+  data on an idle edge can no longer expose logic that reads a port a cycle
+  late. No test covers that (design review, row G7).
+- The hand-off GDS holds the 72 memories as the kit's empty stubs; the chip
+  merges the memories' own layout.
+- The eviction-queue depth stays at 16. With the top at 62,273 cells, depth
+  16 puts the tile at 204,841 cells and depth 24 at about 218,000 (8 x 19,468
+  + 62,273, the slice of depth 24 measured at Release 1.1), so 16 is nearest
+  the specification's 210,000. The equivalence proof of depth 24's placed
+  netlist ended undecided (`runs/2026-12-23-slice-depth.rst`).
+- Sign-off's RTL check leaves compare points on 20,000 random cycles, not a
+  proof: 3 of 15,953 in the slice (`u_cuckoo.u_engine.entry_index[0]`, `[5]`
+  and `[6]`) and 6 of 58,098 in the tile (`u_key_input.beat_slice[0]`,
+  `beat_slice[13]`, `beat_slice[17]` and 3 more, as the run names them). Its
+  log shows them left undecided at the SAT solver's conflict limit of 3,000;
+  each is a bit of a key hash (the engine's next index, or the slice that a
+  key goes to), an XOR network that such solvers decide slowly. The project's
+  equivalence job proves the placed slice netlist equal to the RTL in full
+  (`make slice-equiv`, in CI), which covers the slice's three points; no such
+  job runs on the tile.
+- One slice mutant (a kick counter that counts in another order) changes no
+  output of the cuckoo table, since the count still reaches its limit after
+  32 kicks; the unit testbench catches it only through the engine's internal
+  count.
 
 ## Documents
 
@@ -124,7 +195,9 @@ at each corner, and the SDC of each level in `func` and `shift`.
 | `rtl/slice`, `rtl/tile` | the partition and the top level |
 | `models` | simulation models of the two SRAM macros and of the clock-gate cell |
 | `tb` | the top-level testbench and its reference model, the cycle model of the distributor and merge |
-| `tests/unit` | unit testbenches of the cuckoo table, the slice and the top |
+| `tests/unit` | unit testbenches of the cuckoo table, the sketch, the slice and the top |
+| `tests/idle` | the idle run of the routed tile and its power analysis |
+| `tests/formal` | the proofs of the tile's two surviving mutants |
 | `constraints` | SDC by level and mode (`func`, `shift`) and for the flow |
 | `flow` | flow settings and hook scripts for both levels |
 | `signoff` | sign-off configuration, the locked limits and the pending list |
@@ -143,7 +216,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run --only lock,design,bench` at both levels, with the
 coverage and mutant checks at the tile level (their draw covers the slice's
-modules too), the slice flow through global placement, the equivalence check
+modules too), the unit testbenches and the slice mutants that they catch, the
+slice flow through global placement, the equivalence check
 of the placed slice netlist against the RTL, `signoff run --early` at both
 levels, the floorplan and scan check, and the check that no result names the
 withdrawn memory.
@@ -177,57 +251,8 @@ Liberty and SPEF for each corner), `make tile-route tile-views` (the tile to
 GDS and its LEF, Liberty and SPEF for each corner), `make handoff` (both
 levels' GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/` with a
 manifest), `make power-idle` (the tile's power with both clocks running and no
-keys offered, from a gate-level idle run and the router's power analysis), `make setup` (the run-time platform copy without the withdrawn
-`fakeram_256x64`). Results go to `build/`, which you can make a link to a
-scratch disk. Every stage runs again when the content of its inputs changes.
-
-## Open items
-
-These are not met or not yet run. Each known failing item also stands in
-`signoff/pending` with its figure.
-
-- Static IR drop of the tile, sign-off's figure. The ir check places each
-  hardened slice's whole current at one node at the slice's centre, from
-  which it runs along the slice's 0.12 um M5 pin straps, and reads 3.02% on
-  VDD and 2.73% on VSS there. Command version 1.6d, run again in the
-  `make signoff` of Release 1.1, still does so (its voltage file lists one M1
-  node for each slice). No grid that a design can build is so, so the item is
-  pending as a fault of the command (`tool:`), and `signoff run --release` of
-  the tile fails on it. The project's check with each slice's current spread
-  over its straps by the slice's own current map (`make check-ir-tile`)
-  stands in and passes (1.85% on VDD and 1.93% on VSS for the top), and the
-  spine's own cells read 0.54% and 0.49% in the command's own voltage file.
-  The grid that this rests on has M8 every 5.4 um for each net and 200
-  micro-bumps on a 25 um pitch, centred on the die; chip integration must
-  provide that bump array.
-- The skew over all the tile's registers passes with 2.2 ps to spare at SS
-  (27.8 ps against 30 ps). The top's earliest registers, 9 under one leaf at
-  410.0 ps, set the low end: a slower leaf would take 6 ps from the worst
-  setup path, so the trim leaves it (`runs/2026-12-25-tile-skew-trim.rst`).
-  The flow's extraction reads single branches up to 5 ps apart from
-  sign-off's, so the trim aims at a window 22 ps wide.
-- The setup margin of the tile is +10.5 ps at SS. Before the post-route
-  ECO sized the failing paths' cells, the flow's setup ranged from -9.9 to
-  +5.6 ps over runs 2026-12-24 j to n, which differ in placement draw and
-  repair. That sizing recovers such a spread, but the draw sensitivity itself
-  is not cured.
-- The slice's Liberty views are written with the inputs of a gate that share
-  a net switching together, the timer's default, with which they also feed
-  the tile's layout; sign-off's timer takes them one by one, which read the
-  slice up to about 4 ps faster. The slice's views agree with its layout's
-  timing under the same setting within 0.62 ps.
-- The memories' instances draw 41.6 mW of the slice's 73.8 mW at the
-  workload's activity (2.9 mW a single-port, 5.9 mW a 1R1W, nearly all
-  internal power at the clock pin). Sign-off adds the locked budgets of
-  2.0 and 3.0 mW (23 mW a slice) to each instance's Liberty power, so the
-  slice's memory figure is 64.6 mW. The slice's IR drop (0.37%) passes with
-  it.
-- The hand-off GDS holds the 72 memories as the kit's empty stubs; the chip
-  merges the memories' own layout.
-- The eviction-queue depth stays at 16. Depth 24 is nearest the slice's
-  planned 24,000 cells, but the equivalence proof of its placed netlist ended
-  undecided (`runs/2026-12-23-slice-depth.rst`).
-- At the tile, 8 of 58,098 compare points of the RTL check rest on 20,000
-  random cycles, not a proof (`u_key_input.beat_slice[0]`, `beat_slice[1]`,
-  `beat_slice[21]` and 5 more, as the run names them); at Release 1.0 it was
-  3.
+keys offered, from a gate-level idle run and the router's power analysis),
+`make sim-unit` and `make sim-unit-mutants` (the unit testbenches, and the
+slice's surviving mutants caught by them), `make setup` (the run-time
+platform copy without the withdrawn `fakeram_256x64`). Results go to
+`build/`, which you can make a link to a scratch disk. Every stage runs again when the content of its inputs changes.
