@@ -287,6 +287,9 @@ lines read::
      - 3.02%, 2.73%
      - 2.22%, 2.01%
 
+On the commit that holds the record (``d81d83f``), ``signoff run
+--release`` gave SIGNOFF PASS for the slice (29 checks) and SIGNOFF FAIL for
+the tile with 29 checks passed and only ir failed, on its ``tool:`` rows.
 Sign-off's ir check, run again at version 1.6d, still places each slice's
 current at one node, so its two rows stay pending as a fault of the command;
 ``make check-ir-tile`` reads 1.40% and 1.37% for the top. The idle figure of

@@ -49,7 +49,7 @@ typical-only views and are estimates.
 | coverage, mutants | 90% lines and branches, 85% of mutants | tile 99.7% and 99.5%, 29 of 30, its two survivors proved to change no output (`make prove-mutants`); slice 100% and 100%, 27 of 30, its three survivors caught by unit testbenches added after the release commit (`make sim-unit-mutants`, commit `4e60506`) | sign-off, CI |
 | power at TT on the workload | slice 60 mW, tile 520 mW at most (goals) | slice 54.3 mW; tile 474.2 mW (434.7 mW in the slices) | sign-off `power`, `goals` |
 | power with no keys offered | reported | 47.8 mW at TT, both clocks running (own figure, without the memories' locked budgets; 373.4 mW on Release 1.1's layout) | `make power-idle` |
-| sign-off | SIGNOFF PASS at every level | slice PASS; tile OPEN, only ir on its `tool:` rows | `make signoff`, `signoff run --release` |
+| sign-off | SIGNOFF PASS at every level | slice PASS (with `--release` too); tile OPEN, only ir on its `tool:` rows (FAIL on them alone with `--release`) | `make signoff`, `signoff run --release` |
 
 ## Release 1.2
 
@@ -58,7 +58,11 @@ Release 1.2 is commit `7a0ee5f`. The slice `dcp_slice` gives SIGNOFF PASS
 only the static IR drop (ir) is open, on its two `signoff/pending` rows,
 whose reason starts with `tool:` (see *Open items*). The design is therefore
 not signed off at the tile. The record of both runs is commit `d81d83f`,
-which changes no input of the layout. Every project step of the
+which changes no input of the layout. On that commit `signoff run --release`
+gives SIGNOFF PASS for `dcp_slice` (29 checks, the record among them) and
+SIGNOFF FAIL for `dcp_tile` with 29 checks passed, the record among them,
+and only ir failed, on its two `tool:` rows, since the release bars allow no
+open item. Every project step of the
 same `make signoff` passed (30 steps, listed under *Building and testing*),
 and its last lines read SIGNOFF PASS for the slice and SIGNOFF OPEN for the
 tile with only ir open. Release 1.1 (`4f93131`, run 2026-12-25
