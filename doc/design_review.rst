@@ -7,10 +7,11 @@ across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault shown by a failing case, with the fix that
 the design now takes and the test or run that covers it. Rows R1 to R12 and L1
 to L4 come from the review of the first plan, rows S1 to S6 from the review
-of the design after those fixes, and rows G1 to G8 from the review of the
-memory clock gating of Release 1.2, for which the specification, the
-proposed change and the requirements went to a reviewer who had not taken
-part in it.
+of the design after those fixes, rows G1 to G8 from the review of the
+memory clock gating of Release 1.2, and rows K1 to K12 from the review of the
+link stall counters of Release 1.3 and their engineering change. For the last
+two, the specification, the proposed change and the requirements went to a
+reviewer who had not taken part in it.
 
 A fault is serious when it can hang the tile, lose or corrupt data or miss a
 target, moderate when it gives a wrong result in a corner case or leaves a
@@ -287,6 +288,105 @@ budget that binds, and minor when it changes no result.
        driven by a gate of its own, and logs the gate count.
      - The slice flow's log (14 memory clock gates sized).
 
+   * - K1
+     - The proposal grew the status bundle at its top end but left the
+       fabric side reading ``READY``, ``CLEAR_BUSY``, ``TABLE_FULL`` and
+       ``AUTO_PLAIN`` from the bundle's top bits, where the stall counts now
+       lie.
+     - serious
+     - The older fields are indexed from the older width
+       (``STATUS_CORE_BITS``), and the counts sit above them.
+     - The testbench's status checks in every run, and sign-off ``rtl`` on
+       the patched netlist.
+   * - K2
+     - A source holds ``key_valid`` high through a clear. The stalls of the
+       drain and of the zeroing are discarded, and the two cycles before
+       ``key_ready`` rises again are counted, so ``KEY_STALLS`` reads 2, not 0.
+     - minor
+     - None needed. The interface description states it.
+     - The testbench's ``link_stalls`` run.
+   * - K3
+     - ``code_ready`` is held low during a clear's drain. ``CODE_STALLS``
+       grows while ``CLEAR`` reads 1 and is zeroed at the end, so it never
+       shows why a clear was slow.
+     - minor
+     - None. A clear returns every counter to 0, and the interface
+       description says so for this counter.
+     - The testbench's ``link_stalls`` run.
+   * - K4
+     - A core reset with ``key_valid`` held high. The copies are not
+       refreshed while the reset is low, and after it the counter adds every
+       cycle until ``key_ready`` rises, up to about 400.
+     - minor
+     - The 200 ns bound of the copies applies while ``core_rst_n`` is high,
+       and the interface description says so.
+     - The testbench's ``link_stalls`` run, with ``key_valid`` held across
+       the rise of ``core_rst_n`` and after a core reset alone.
+   * - K5
+     - A write to 0x028 or 0x02C, which the proposal left open.
+     - minor
+     - It completes with OKAY and changes nothing, as for every read-only
+       register, and the interface description now says so for all of them.
+     - The testbench's ``ahb`` run.
+   * - K6
+     - The read data is patched as the old value ORed with the copies at
+       indices 0x0A and 0x0B. That is exact only if the old read logic gives 0
+       there, whatever the error flag holds.
+     - moderate
+     - It does: index bit 4 is 0 there and the read case falls to its
+       default. The patch taps the net ahead of each ``ahb_hrdata`` output
+       buffer, which has no other load.
+     - Sign-off ``equiv`` against the changed RTL synthesized afresh, and
+       ``rtl``.
+   * - K7
+     - The error flag's next state is patched as the old one cleared for a
+       word transfer to 0x028 or 0x02C. The flag is an enabled register, so
+       the patch must leave its held value alone.
+     - moderate
+     - The clearing term includes the capture condition, so with no capture
+       the flag's held value passes. The flag stores its true value.
+     - Sign-off ``equiv`` and ``rtl``, and the testbench's ``ahb`` run over
+       0x024 to 0x040 with every size and offset.
+   * - K8
+     - New sinks on a leaf raise its delay. With up to 30 new flops on one
+       leaf of the status gates, the skew over all registers, which Release
+       1.2 met with 0.8 ps to spare at FF, would be lost.
+     - serious
+     - A leaf takes new sinks only up to a sixth of its own, and the tree's
+       tails are trimmed again after the route.
+     - ``make check-clock-tree`` at SS and FF, sign-off ``clocks``.
+   * - K9
+     - The patch reads ``code_ready`` past its input buffer, on the net that
+       feeds the merge's clock-gate enables, the port with the least margin.
+       Its long wire took 21 ps there.
+     - serious
+     - Every net that the patch only reads is tapped through a buffer beside
+       its driver, which costs that path 1.1 ps.
+     - The route step's log, sign-off ``slack`` in both modes and ports.
+   * - K10
+     - The route step repaired hold with no margin, while sign-off reads hold
+       a few ps below the flow.
+     - moderate
+     - Hold is repaired below 5 ps, on the patch's cells and touched nets
+       alone.
+     - Sign-off hold at FF in both modes, and ``make check-flat-timing``.
+   * - K11
+     - The new flops lengthen a core chain by 130 and the fabric chain by 64,
+       and their links are short, so shift hold at FF could fail.
+     - minor
+     - The counts are even, so no chain's inversion changes, and the route
+       step's hold repair covers the shift paths.
+     - ``make sim-scan-tile`` on the patched netlist, sign-off hold in shift
+       mode.
+   * - K12
+     - The proposal edited the frozen RTL and scripts in place, so the flow
+       could no longer rebuild the routed tile that the change starts from.
+     - moderate
+     - The frozen RTL, testbench and scripts stay as they are. The change
+       stands as a patch that the build applies to a copy, and the tile's
+       sign-off reads the patched copy.
+     - The rebuilt start's DEF checksum, and sign-off ``frozen``.
+
 These cases were worked through and gave no failing case: repeats of one key in
 successive beats, one key in several lanes of a beat, an entry that moves
 between ways while it is looked up, and the filter and sketch forwarding
@@ -298,4 +398,8 @@ forwarding +114.1 ps and its threshold +39.8 ps, against +123.7, +83.0 and
 filter and sketch consumers, a read in the first cycle after a long gated
 stretch, scan shift and capture with the gates' test enable on ``scan_en``,
 the clear's zeroing writes, a core reset in mid-traffic and power-up with the
-gate latches unknown.
+gate latches unknown. For the link stall counters: a read while the
+status copy is refreshed (every receive flop loads on one gated edge, so no
+read is torn), the 200 ns bound and the read before the first copy after a
+fabric reset (0), the decode of 0x024 to 0x080 with every size and offset, the
+wrap at 2^32 (4.03 s), and the weight of the patch in power (about 200 flops).

@@ -55,7 +55,8 @@ timed on ``core_clk``. Every transfer is sampled on the rising edge.
    * - ``code_ready``
      - in
      - north
-     - The receiver takes the beat at this edge. Read by flops only.
+     - The receiver takes the beat at this edge. Read by flops and clock gates
+       only.
    * - ``code_data[511:0]``
      - out
      - north
@@ -351,6 +352,18 @@ with OKAY and zero wait states, except after a reset (see *Resets*).
      - RO
      - 0
      - [31:0] output words of kind 01, wrapping.
+   * - 0x028
+     - ``KEY_STALLS``
+     - RO
+     - 0
+     - [31:0] ``core_clk`` cycles in which ``key_valid`` is high and
+       ``key_ready`` low, wrapping.
+   * - 0x02C
+     - ``CODE_STALLS``
+     - RO
+     - 0
+     - [31:0] ``core_clk`` cycles in which ``code_valid`` is high and
+       ``code_ready`` low, wrapping.
    * - 0x040 + 4c
      - ``ESTIMATE[c]``
      - RO
@@ -359,10 +372,26 @@ with OKAY and zero wait states, except after a reset (see *Resets*).
 
 ``STATUS``, ``AUTO_PLAIN``, the counters and the estimates are copies of core
 state. They are refreshed continuously, each copy at most 200 ns old while
-``core_clk`` runs. A value written to ``THRESHOLD``, ``LIMIT`` or
+``core_clk`` runs and ``core_rst_n`` is high. All of them come from one copy, so
+a read never returns a value that is half old and half new, but two reads can
+come from different copies. A value written to ``THRESHOLD``, ``LIMIT`` or
 ``FORCE_PLAIN`` reaches the slices within 200 ns. A ``CLEAR`` or an
 ``AUTO_PLAIN`` write is a command that the core carries out exactly once. The
-counters and the estimates return to 0 on a core reset and on a clear.
+counters and the estimates return to 0 on a core reset and on a clear. A write
+to a read-only register completes with OKAY and changes nothing.
+
+``KEY_STALLS`` and ``CODE_STALLS`` tell you which side limits a stream: the
+first grows while the tile refuses keys, the second while the receiver refuses
+codes. They count from the cycle after a clear has zeroed them, so a source
+that holds ``key_valid`` high through a clear leaves exactly 2 in
+``KEY_STALLS``, the two cycles before ``key_ready`` rises again. The wait of a
+clear itself is not kept, and ``CODE_STALLS`` reads 0 after every clear, since
+the clear waits for the code link to drain. After a core reset they count from
+the cycle that begins at the second ``core_clk`` edge after ``core_rst_n``
+rises, so a source that holds ``key_valid`` high then adds every cycle from
+there until ``key_ready`` rises. At
+1.067 GHz a counter wraps after 4.03 s, so read it more often than that to
+account for every wrap.
 
 Software clear
 --------------

@@ -398,6 +398,27 @@ overwrites the automatic plain state of a column. Note that a returned column
 keeps its estimate, so unless ``LIMIT`` is raised or the tile is cleared, the
 column is switched to plain again by the next refresh.
 
+Link stall counters
+~~~~~~~~~~~~~~~~~~~
+
+``KEY_STALLS`` and ``CODE_STALLS`` count the core cycles in which the key link
+or the code link waits, so that a driver can tell whether the tile or the
+column writer limits a scan. They were added after RTL freeze for Release 1.3,
+the second RTL change after freeze, because the word counters alone cannot
+show which side holds a stream back. Each link has a
+``dcp_tile_stall_counter`` in the core control. It registers the link's wait
+condition (``valid`` high and ``ready`` low) and adds it a cycle later, as the
+word counters do, and the core reset and the clear's zeroing cycle clear both
+registers. The two counts travel above the older fields of the status bundle,
+which grows from 474 to 538 bits while every older field keeps its bit
+position, and the register decode maps word indices 0x0A and 0x0B.
+
+The change reaches only the top's registers and the core state that they copy,
+so it is made as an engineering change on Release 1.2's routed tile (see
+*Engineering change*), with the slices and every placed cell of the top
+unchanged. The frozen RTL and testbench stay in the checkout as they are, and
+the change stands as a patch that the build applies to a copy.
+
 Clear and resets
 ----------------
 
@@ -1000,6 +1021,46 @@ it at the slow corner.
 
 SLVT cells may make up at most 35% of the cells at each level. LVT is
 unrestricted.
+
+Engineering change
+------------------
+
+The link stall counters are patched into Release 1.2's routed tile. The flow
+first rebuilds that tile from the frozen files, and its DEF must match Release
+1.2's checksum. The change is then made in two steps, each saving a database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - patch
+     - Reads the patch netlist and adds its cells. The two counters come from
+       the changed RTL's ``dcp_tile_stall_counter``. The patch's own glue adds
+       64 status bus flops behind the bundle's send gate and 64 receive flops
+       behind its receive gate. It ORs the two copies into the read data ahead
+       of each ``ahb_hrdata`` output buffer, which is exact because the old
+       read logic gives 0 at those two addresses. It clears ``phase_error``'s
+       next state for a word transfer to 0x028 or 0x02C. The clear's zeroing
+       cycle is rebuilt from the control's state and ``seen_low`` registers
+       and the slice ports' ``ready`` registers. Every net that the patch only
+       reads is tapped through a buffer beside its driver. The new cells take
+       the sites of fill cells near their loads and are legalized with every
+       other cell locked. Each new flop is a scan flop, clocked from the
+       nearest leaf of its own clock that has taken fewer new sinks than a
+       sixth of its own. The new flops of each clock are stitched into the
+       chain of the nearest like register.
+   * - route
+     - Routes the touched nets incrementally, repairs hold below 5 ps and
+       setup below 0 with every other cell and net held, refills the free
+       sites, swaps threshold voltages where setup is below 5 ps, and trims
+       the clock tree's tails as the flow's last step does.
+
+The patch netlist is synthesized with the tile's libraries and cell choices,
+and with 350 ps of clock uncertainty on ``core_clk``, so that the counters'
+adders leave room for the wires and leaves of a tree that is not built again.
+Its registers take the names that a fresh synthesis of the changed RTL gives
+them, and that synthesis is what the final netlist is proved equal to.
 
 Figures to come
 ---------------

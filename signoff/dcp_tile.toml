@@ -1,10 +1,17 @@
 include = ["signoff/dcp_tile.limits.toml", "signoff/dcp_tile.bumps.toml"]
-design = "design.json"
+# The tile of Release 1.3 is Release 1.2's routed tile with the link stall
+# counters patched in, and the changed RTL and testbench are a patched copy.
+design = "build/eco/design.json"
 
 [files]
-synth = "build/dcp_tile/synth.v"
-def = "build/tile_flow/results/asap7/dcp_tile/base/6_final.def"
-gds = "build/tile_flow/results/asap7/dcp_tile/base/6_final.gds"
+synth = "build/eco/synth/dcp_tile.v"
+def = "build/tile_flow/results/asap7/dcp_tile/eco/6_final.def"
+gds = "build/tile_flow/results/asap7/dcp_tile/eco/6_final.gds"
+
+[frozen]
+start = "build/tile_flow/results/asap7/dcp_tile/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the link stall counters are an engineering change on Release 1.2's routed tile, whose cells stay in place"
 
 [[mode]]
 name = "func"

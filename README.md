@@ -70,8 +70,8 @@ tile c) and Release 1.0 (`c8f22f9`) stay buildable from their commits.
 
 Release 1.1's sign-off power put 41.6 mW of the slice's 73.8 mW in the nine
 memories' clock pins, charged on every edge whether accessed or not. That
-report is the reason for the one RTL change after RTL freeze (commit
-`f338905`): each memory clock pin is now gated by its accesses, a 1R1W's
+report is the reason for the first RTL change after RTL freeze (commits
+`de90329` and `7cd3e33`): each memory clock pin is now gated by its accesses, a 1R1W's
 read and write clocks by their own enables and a cuckoo bank's clock by its
 lookup claim or the eviction engine's registered state, off the engine's
 read loop. The specification gives the gate enables, and the design review
