@@ -9,7 +9,7 @@ CHECKS_CASES := tests/cases/checks
 CHECKS_PYTHON := $(or $(PYTHON_EXE),python3) -B
 CHECKS_SIGNOFF := $(BUILD)/signoff
 CHECKS_SLICE_RESULTS := $(BUILD)/dcp_slice/results/asap7/dcp_slice/base
-CHECKS_TILE_RESULTS := $(BUILD)/tile_flow/results/asap7/dcp_tile/base
+CHECKS_TILE_RESULTS := $(TILE_ECO_RESULTS)
 CHECKS_LEFS = $(wildcard $(PLATFORM_COPY)/lef/*.lef)
 
 # Timing sessions, one a level and corner

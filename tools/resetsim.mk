@@ -21,8 +21,10 @@ $(RESETSIM_CELLS): scripts/gatesim/cell_models.py tools/resetsim.mk
 	python3 scripts/gatesim/cell_models.py --kit $(GATESIM_KIT) --out $@ --skip ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
 # Sources: $(1) rtl or netlist, $(2) folder of the RTL copy (empty for the checkout)
+# The changed RTL is the patched copy's, and a planted copy is of the frozen RTL.
 resetsim_sources = $(if $(filter netlist,$(1)),-nospecify $(RESETSIM_CELLS) $(GATESIM_MODELS) \
-  $(GATESIM_SLICE_NETLIST) $(GATESIM_TILE_NETLIST),$(addprefix $(2),$(GATESIM_MODELS) $(GATESIM_RTL))) $(RESETSIM_BENCH)
+  $(GATESIM_SLICE_NETLIST) $(GATESIM_TILE_NETLIST),$(addprefix $(2),$(GATESIM_MODELS) $(if $(2),$(GATESIM_FROZEN_RTL),$(GATESIM_RTL)))) \
+  $(RESETSIM_BENCH)
 
 # One run from the seed's random start: $(1) level, $(2) reset order, $(3) seed, $(4) log, $(5) RTL copy
 resetsim_run = $(RESETSIM_POPPY) --seed $(3) --two-state=random:$(3) --two-state-module dcp_tile \
@@ -43,7 +45,7 @@ resetsim-%: $(RESETSIM_CELLS)
 	    grep -m 8 -E "^reset: FAIL|BENCH FAIL|ERROR|error:" $(RESETSIM)/runs/$*.log; exit 1; fi
 
 # Every run goes on when one fails, and a run with no verdict counts as failed
-sim-reset-random: $(RESETSIM_CELLS)
+sim-reset-random: $(RESETSIM_CELLS) eco-source
 	@rm -rf $(RESETSIM)/runs && mkdir -p $(RESETSIM)/runs
 	@echo "sim-reset-random: $(words $(RESETSIM_RUNS)) runs ($(RESETSIM_LEVELS); orders $(RESETSIM_ORDERS);" \
 	  "seeds $(RESETSIM_SEEDS)), $(RESETSIM_JOBS) at a time"
