@@ -164,7 +164,8 @@ proc patch_name {prefix name status_base synthesis_names} {
   if {![dict exists $synthesis_names $base]} {
     error "tile_eco_patch: the tile's synthesis has no register $base"
   }
-  return [dict get $synthesis_names $base]
+  # Escape the brackets, as the database names the registers that it read
+  return [string map {[ \\[ ] \\]} [dict get $synthesis_names $base]]
 }
 
 # Create the cells, with scan twins for the flops, and wire them

@@ -62,16 +62,22 @@ report_checks -path_delay min -corner fast -fields {fanout} -digits 1
 write_db $::env(RESULTS_DIR)/eco_2_routed.odb
 
 # Repair slew and capacitance, hold below 5 ps and setup below 0 on the
-# patch's cells and touched nets alone
+# patch's cells and touched nets alone. The start's cells are also locked,
+# since the repair legalizes its buffers and moved a neighbour otherwise.
 # Sign-off reads hold a few ps below the flow, hence the margin. Every other
 # cell and net is held, so that the repair cannot reach the rest of the tile.
 set open_nets [dict create]
 foreach net $touched {
   dict set open_nets [$net getName] 1
 }
+set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_masters [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 foreach net [$block getNets] {
@@ -96,17 +102,29 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+# A start cell keeps its place, and one that the repair gave another width
+# takes its own master back
 set held {}
 set changed {}
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  set master [$inst getMaster]
+  set start [dict exists $start_masters $name]
+  if {$start && [$master getName] ne [dict get $start_masters $name]} {
+    set own [$db findMaster [dict get $start_masters $name]]
+    if {[$own getWidth] != [$master getWidth]} {
+      puts "tile_eco_route: [$master getName] of start cell $name taken back to [$own getName]"
+      $inst swapMaster $own
     }
-  } else {
     lappend changed $inst
+  } elseif {!$start && !([dict exists $masters $name] && [dict get $masters $name] eq [$master getName])} {
+    lappend changed $inst
+    continue
+  }
+  if {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 if {[llength $changed]} {
@@ -123,7 +141,7 @@ if {[llength $changed]} {
   puts "tile_eco_route: [llength $changed] cells added or resized by the repair, [dict size $nets] nets routed again"
   reroute [dict values $nets] $route_args
 }
-foreach inst $held {
+foreach inst [concat $held $locked] {
   $inst setPlacementStatus PLACED
 }
 report_slack repaired
