@@ -258,7 +258,7 @@ SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-slvt check-outline ch
   check-withdrawn-all check-ir-tile handoff check-liberty check-withdrawn-handoff check-handoff-sdc sim-scan-slice \
   sim-scan-tile sim-xcheck sim-reset-random prove-mutants gatesim-selftest checks-selftest check-ir-selftest \
   check-liberty-selftest check-withdrawn-handoff-selftest check-handoff-sdc-selftest sim-reset-random-selftest \
-  power-idle power-idle-selftest
+  power-idle power-idle-selftest check-frozen-files check-frozen-files-selftest
 .PHONY: signoff signoff-tile
 signoff-tile: tile-eco
 	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-tile: another sign-off runs, waiting"; sleep 60; done

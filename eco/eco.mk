@@ -79,3 +79,26 @@ doc-eco-picture: tile-eco
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TILE_PLATFORM) ECO_SLICE_LEF=$(TILE_SLICE_LEF) \
 	  ECO_DEF=$(TILE_ECO_RESULTS)/6_final.def ECO_START_CELLS=$(TILE_ECO_RESULTS)/eco_0_cells.txt \
 	  ECO_IMAGE=doc/images/tile_eco_cells.png openroad -no_splash -gui -exit eco/eco_picture.tcl
+
+# The slice's layout and views, and the tile that the change starts from, as Release 1.2 built them
+.PHONY: check-frozen-files check-frozen-files-selftest
+ECO_FROZEN_LIST := eco/release12_frozen.sha256
+check-frozen-files: slice-views tile-route
+	python3 scripts/checks/frozen_files.py --list $(ECO_FROZEN_LIST)
+
+# The check must fail on a changed checksum and on a cut GDS
+ECO_FROZEN_SELFTEST := $(ECO_BUILD)/frozen_selftest
+check-frozen-files-selftest:
+	@rm -rf $(ECO_FROZEN_SELFTEST) && mkdir -p $(ECO_FROZEN_SELFTEST)/build
+	@head -c 4000 $(SLICE_RESULTS)/6_final.gds > $(ECO_FROZEN_SELFTEST)/build/cut.gds
+	@grep 6_final.def $(ECO_FROZEN_LIST) | head -1 | sed 's/^[0-9a-f]*/0000000000000000000000000000000000000000000000000000000000000000/' > $(ECO_FROZEN_SELFTEST)/changed.sha256
+	@echo "$$(grep 6_final.gds $(ECO_FROZEN_LIST) | head -1 | cut -d' ' -f1) build/cut.gds" > $(ECO_FROZEN_SELFTEST)/cut.sha256
+	@for case in changed cut; do \
+	  root=$$([ $$case = cut ] && echo $(ECO_FROZEN_SELFTEST) || echo .); \
+	  if python3 scripts/checks/frozen_files.py --list $(ECO_FROZEN_SELFTEST)/$$case.sha256 --root $$root \
+	      > $(ECO_FROZEN_SELFTEST)/$$case.log 2>&1; then \
+	    echo "check-frozen-files-selftest: FAIL, the $$case case passed"; exit 1; \
+	  else \
+	    echo "check-frozen-files-selftest: pass, the $$case case failed: $$(grep -m 1 'FAIL ' $(ECO_FROZEN_SELFTEST)/$$case.log)"; \
+	  fi; \
+	done
