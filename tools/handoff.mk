@@ -79,7 +79,7 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 HANDOFF_LIMIT ?= 900
 HANDOFF_FLOW_dcp_slice = $(SLICE_ROUTE_ORFS)
-HANDOFF_FLOW_dcp_tile = $(TILE_ORFS)
+HANDOFF_FLOW_dcp_tile = $(TILE_ECO_ORFS)
 HANDOFF_MEMORY_LIBS := $(addprefix $(ROOT)/$(LIBERTY_DIR)/,fakeram7_128x64.lib fakeregfile_128x64.lib)
 
 # Libraries beside the corner's cells: $(1) level, $(2) corner
