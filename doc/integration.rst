@@ -49,7 +49,15 @@ Every figure below names the run that made it. The runs are these:
        ``runs/2026-12-25-memory-clock-gating.rst``), which wrote the tile's
        rows of ``runs/signoff.csv``. Its slices gate each memory clock pin by
        its accesses. Verdict SIGNOFF OPEN: only the IR drop, on the command's
-       ``tool:`` rows. The hand-off views come from this layout.
+       ``tool:`` rows.
+   * - tile sign-off run 2026-12-25 eco g
+     - The whole sign-off run of the tile with ``--record`` in
+       ``make signoff`` from a clean checkout of commit ``e82ade9``,
+       Release 1.3, on the layout of run 2026-12-25 tile h with the link stall
+       counters patched in (run 2026-12-25 eco g, described in
+       ``runs/2026-12-25-link-stall-eco.rst``), which wrote the tile's rows of
+       ``runs/signoff.csv``. Verdict SIGNOFF OPEN: only the IR drop, on the command's ``tool:`` rows. The hand-off views come
+       from this layout.
    * - slice sign-off run
      - The whole sign-off run of the slice with ``--record`` in the same
        ``make signoff``, on the layout of run 2026-12-25 slice f
@@ -61,7 +69,7 @@ Every figure below names the run that made it. The runs are these:
        tile sign-off run 2 it reads the same slack.
    * - release timing session
      - A timing session at SS on the routed layout of tile sign-off run
-       2026-12-25 h, with that run's SS parasitics and
+       2026-12-25 eco g, with that run's SS parasitics and
        ``constraints/dcp_tile_func.sdc``.
    * - slice timing session
      - A timing session at SS on the routed DEF of run 2026-12-24 e, with the
@@ -139,7 +147,8 @@ Pins
 
 The die is 493.776 x 254.34 um. The table gives the signal pins of the routed
 layout of tile sign-off run 2026-12-25 h by edge, read from its
-DEF, with each pin's placed position from the die's lower-left corner.
+DEF, with each pin's placed position from the die's lower-left corner. The
+engineering change of Release 1.3 keeps every pin (sign-off's ``frozen``).
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +354,9 @@ The release timing session gives these paths at SS with the full 420 ps
 outside. The arrival at the port includes the modelled ``BUFx4_ASAP7_75t_R``
 driver, which adds 19 to 22 ps after the 420 ps. Each gate drives a clock
 tree of its own, so the capture clock reaches a gate earlier than the
-registers (306.1 ps after the edge at lane 1's gate and 274.5 ps at the
-output gate, early arrival), against 462.0 ps at the reference of the port
-delay (late arrival).
+registers (306.2 ps after the edge at lane 1's gate and 274.6 ps at the
+output gate, early arrival), against the late arrival at the reference of the
+port delay, which the clocks below give.
 
 .. list-table::
    :header-rows: 1
@@ -360,60 +369,61 @@ delay (late arrival).
      - budget left (ps)
    * - ``u_merge.u_out_gate``
      - 5
-     - 172.7
+     - 173.8
      - 79.3
-     - 14.2
+     - 11.0
    * - ``u_merge.g_assembly[0].u_gate``
      - 6
-     - 198.6
+     - 199.7
      - 52.5
-     - 49.9
+     - 46.7
    * - ``u_merge.g_assembly[1].u_gate``
      - 8
-     - 201.8
+     - 202.8
      - 51.5
-     - 47.9
+     - 44.8
    * - ``u_merge.g_assembly[2].u_gate``
      - 7
-     - 208.4
+     - 209.4
      - 51.7
-     - 41.2
+     - 38.0
    * - ``u_merge.g_assembly[3].u_gate``
      - 7
-     - 206.5
+     - 207.6
      - 51.5
-     - 43.3
+     - 40.2
    * - ``u_merge.g_assembly[4].u_gate``
      - 8
-     - 208.0
+     - 209.0
      - 52.1
-     - 41.2
+     - 38.0
    * - ``u_merge.g_assembly[5].u_gate``
      - 7
-     - 207.8
+     - 208.9
      - 51.9
-     - 40.6
+     - 37.5
    * - ``u_merge.g_assembly[6].u_gate``
      - 7
-     - 209.4
+     - 210.5
      - 52.3
-     - 38.7
+     - 35.6
    * - ``u_merge.g_assembly[7].u_gate``
      - 6
-     - 209.6
+     - 210.7
      - 54.5
-     - 36.3
+     - 33.1
 
 The budget left is the setup slack, so ``code_ready`` may arrive at most
-14.2 ps later than its budget allows before a gate fails, at the output
+11.0 ps later than its budget allows before a gate fails, at the output
 gate, whose setup time grows to 79.3 ps with the slew at its enable; this is
-the tile's worst setup path. On Release 1.1's layout the least was 29.4 ps,
-at lane 0's gate.
+the tile's worst setup path. On Release 1.2's layout the least was 14.2 ps;
+the engineering change's tap on this net for ``CODE_STALLS`` took about 3 ps
+from every gate.
 
 Clocks
 ------
 
-Tile sign-off run 2026-12-25 h measured the insertion delay of each clock as the mean
+Tile sign-off run 2026-12-25 eco g measured the insertion delay of each clock as the mean
 arrival at the top's registers, and the port skew as the largest distance of
 a port register from that mean. The window is 5% of the period.
 
@@ -427,46 +437,46 @@ a port register from that mean. The window is 5% of the period.
      - window (ps)
    * - ``core_clk``
      - SS
-     - 430.5
-     - 10.0
+     - 431.0
+     - 9.3
      - 46.85
    * - ``core_clk``
      - TT
-     - 325.5
-     - 9.0
+     - 325.9
+     - 8.7
      - 46.85
    * - ``core_clk``
      - FF
-     - 266.6
-     - 10.8
+     - 266.9
+     - 10.6
      - 46.85
    * - ``fabric_clk``
      - SS
-     - 240.3
-     - 3.1
+     - 243.0
+     - 5.7
      - 125
    * - ``fabric_clk``
      - TT
-     - 176.9
-     - 3.1
+     - 178.9
+     - 5.1
      - 125
    * - ``fabric_clk``
      - FF
-     - 142.6
-     - 3.5
+     - 144.2
+     - 5.1
      - 125
 
-The functional mode has 2,446 port registers on ``core_clk`` and 543 on
+The functional mode has 2,448 port registers on ``core_clk`` and 607 on
 ``fabric_clk``. In shift mode every register on a chain counts as a port
-register, and the port skew is at most 13.9 ps on ``core_clk`` and 3.5 ps on
+register, and the port skew is at most 11.7 ps on ``core_clk`` and 5.7 ps on
 ``fabric_clk`` against a 500 ps window. The largest clock-pin slew is
 47.7 ps at TT, against 60 ps. The Liberty arcs of the tile count from its
 clock pins and include the insertion delay. Inside each slice, the mean of
 the registers is 188.4 ps after the slice's clock pin at SS in the slice's own
 views, and the tile delays each slice's pin so that this mean meets the
 top's registers. Over the top's and the slices' registers together the skew
-is 25.7 ps at SS and 29.2 ps at FF, and the two means lie 1.2 ps apart at SS
-and 5.7 ps at FF (``make check-clock-tree`` in the same ``make signoff``),
+is 25.6 ps at SS and 26.2 ps at FF, and the two means lie 0.8 ps apart at SS
+and 5.5 ps at FF (``make check-clock-tree`` in the same ``make signoff``),
 against the specification's 30 ps. Each memory clock pin sits behind its own
 clock gate, which the slice's tree balances with the registers.
 
@@ -538,7 +548,7 @@ the pad's centre height and 5 um above and below
    * - VSS
      - where i + j is odd, 100 bumps
 
-The current is the power of tile sign-off run 2026-12-25 h divided by 0.7 V. The run
+The current is the power of tile sign-off run 2026-12-25 eco g divided by 0.7 V. The run
 took its activity from the testbench's workload run at TT, and counted each
 slice at the power of the slice sign-off run. The same current flows in
 through VDD and out through VSS.
@@ -556,18 +566,18 @@ through VDD and out through VSS.
      - 434.7
      - 621.1
    * - the top's cells
-     - 39.5
-     - 56.4
+     - 39.7
+     - 56.7
    * - the tile
-     - 474.2
-     - 677.5
+     - 474.4
+     - 677.8
    * - one bump, on average over the net's 100
      -
      - 6.8
    * - the tile with no keys offered (``make power-idle``, own figure,
        without the memories' locked budgets)
-     - 47.8
-     - 68.3
+     - 48.0
+     - 68.5
 
 The static drop that the tile may add is 2.0% of the supply in the top and
 1.0% in the slices, and the drop above M9 is the chip's.
@@ -589,7 +599,7 @@ The static drop that the tile may add is 2.0% of the supply in the top and
      - 2.0%
      - 1.40% (9.82 mV)
      - 1.37% (9.60 mV)
-     - ``make check-ir-tile`` on the layout of run 2026-12-25 h, passes
+     - ``make check-ir-tile`` on the layout of run 2026-12-25 eco g, passes
    * - ``dcp_tile`` with ``dcp_slice``
      - 3.0%
      - 1.67%
@@ -597,16 +607,16 @@ The static drop that the tile may add is 2.0% of the supply in the top and
      - ``make check-ir-tile``, which adds the slice's larger figure
    * - ``dcp_tile``, the spine's cells
      - 2.0%
-     - 0.54% (3.74 mV)
+     - 0.54% (3.75 mV)
      - 0.52% (3.64 mV)
-     - ``make check-ir-tile`` on the layout of run 2026-12-25 h
+     - ``make check-ir-tile`` on the layout of run 2026-12-25 eco g
    * - ``dcp_tile``, sign-off's figure
      - 2.0%
      - 2.22% (15.6 mV)
      - 2.01% (14.1 mV)
-     - tile sign-off run 2026-12-25 h, open
+     - tile sign-off run 2026-12-25 eco g, open
 
-Tile sign-off run 2026-12-25 h places each slice's whole current at one node
+Tile sign-off run 2026-12-25 eco g places each slice's whole current at one node
 at the slice's centre, and its worst drop lies there, which no buildable grid
 shows. ``make check-ir-tile`` spreads each slice's current over its M5 straps
 in proportion to the slice's own current map. Its worst points are the
@@ -620,7 +630,7 @@ What is not signed off
 ----------------------
 
 The tile is not signed off. The open items stand in ``signoff/pending``. The
-figures are those of tile sign-off run 2026-12-25 h and of the project's
+figures are those of tile sign-off run 2026-12-25 eco g and of the project's
 checks in the same ``make signoff``.
 
 .. list-table::
@@ -636,8 +646,8 @@ checks in the same ``make signoff``.
 
 Every other project check in that ``make signoff`` passes, the clock tree
 and the Liberty views against the layout's timing among them. Flat timing of
-the tile with each slice's netlist and SPEF passes: setup +13.7 ps at SS and
-hold +9.8 ps at FF (``make check-flat-timing``). Use the
+the tile with each slice's netlist and SPEF passes: setup +12.3 ps at SS and
+hold +9.0 ps at FF (``make check-flat-timing``). Use the
 views as estimates until the README reports a passing sign-off at both
 levels.
 
@@ -778,3 +788,65 @@ routed), no routed DEF, no GDS (332 cells in the tile's), no LEF list of
 either flow and no LEF file of the platform copy names ``fakeram_256x64``.
 ``make check-withdrawn-handoff`` passes on all 25 files of the hand-off
 manifest (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels).
+
+Engineering change of Release 1.3
+---------------------------------
+
+Release 1.3 adds the link stall counters ``KEY_STALLS`` (0x028) and
+``CODE_STALLS`` (0x02C), described in the interface description. They were
+made as an engineering change on Release 1.2's routed tile, so the ports,
+pins, pin order, outline and every placed cell of the top are those of
+Release 1.2, and the slices are Release 1.2's byte for byte. The tile's LEF
+keeps every pin. Its Liberty views change only in the arcs of the paths that
+the patch touched, above all ``ahb_hrdata`` and the setup of ``ahb_haddr``,
+``ahb_hsize``, ``ahb_htrans``, ``ahb_hsel``, ``ahb_hready``, ``key_valid`` and
+``code_ready``. Take the new views and SDC from the hand-off of Release 1.3.
+
+The build rebuilds Release 1.2's routed tile from the frozen files and checks
+that its DEF is Release 1.2's (sha256 ``bfb85495...``), then runs the
+patch and route steps of the specification's *Engineering change*. The
+change, as sign-off's ``frozen`` check counts it against that start, and the
+timing after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - Release 1.2
+     - Release 1.3
+   * - cells added, removed, moved, resized
+     -
+     - 763, 0, 0, 38
+   * - nets rerouted
+     -
+     - 1,883
+   * - setup at SS, hold at FF
+     - +14.2 ps, +9.8 ps
+     - +11.0 ps, +9.0 ps
+   * - flat setup at SS, hold at FF
+     - +13.7 ps, +9.8 ps
+     - +12.3 ps, +9.0 ps
+   * - skew over all registers, SS and FF
+     - 25.7 ps, 29.2 ps
+     - 25.6 ps, 26.2 ps
+   * - port skew of ``core_clk`` at SS, ``func``
+     - 10.0 ps
+     - 9.3 ps
+   * - power at TT, workload
+     - 474.2 mW
+     - 474.4 mW
+   * - top cell area
+     - 14,314 um2
+     - 14,427 um2
+
+The figures of Release 1.2 come from tile sign-off run 2026-12-25 h and its
+``make signoff``, those of Release 1.3 from tile sign-off run 2026-12-25 eco g
+and its ``make signoff`` (``make check-flat-timing``, ``make check-clock-tree``).
+The 763 cells are the patch netlist's 618 (194 of them scan flops), 48
+buffers that tap the start's nets beside their drivers, and 97 repair
+buffers on the patch's nets. The 38 resized cells are clock buffers whose
+threshold voltage the tree's trim swapped, each in its own footprint. The
+nets rerouted include the start's nets that the incremental route moved to
+make room. The new flops lengthen top chain 34 by 130 (to 2,727) and chain 39
+by 64 (to 680), and ``make sim-scan-tile`` shifts all 40 chains.

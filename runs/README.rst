@@ -395,7 +395,11 @@ route of the placed design. Area is that of the placed cells and macros.
      - 14,313 of top cells
 
 Run 2026-12-25 slice f is the slice's current layout, and 2026-12-23 c its
-floorplan; run 2026-12-25 tile h is the tile's. The runs of 2026-12-25 from
+floorplan. Run 2026-12-25 tile h is Release 1.2's tile, and the tile of
+Release 1.3 is that layout with the link stall counters patched in by the
+engineering change, whose runs 2026-12-25 eco a to g are recorded in *Link
+stall counters as an engineering change*; run eco g is the tile's current
+layout. The runs of 2026-12-25 from
 slice a and tile d on are recorded in *Memory clock gating*. Their figures
 come from each run's flow log, kept in the build's log folder, and from its
 final timing report, which the next run overwrote: tile run g's TNS was not
