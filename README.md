@@ -51,7 +51,7 @@ typical-only views and are estimates.
 | power at TT on the workload | slice 60 mW, tile 520 mW at most (goals) | slice 54.3 mW; tile 474.4 mW | sign-off `power`, `goals` |
 | power with no keys offered | reported | 48.0 mW at TT, both clocks running (own figure, without the memories' locked budgets) | `make power-idle` |
 | engineering change | start cells in place, slices unchanged | 763 cells added, none removed or moved, 38 resized, 1,883 nets rerouted; ports, pins, pin order and outline unchanged; the slice's layout and views and the start's DEF and GDS as Release 1.2's, 12 of 12 files | sign-off `frozen`, `make check-frozen-files` |
-| sign-off | SIGNOFF PASS at every level | slice PASS; tile OPEN, only ir on its `tool:` rows | `make signoff`, `signoff run --release` |
+| sign-off | SIGNOFF PASS at every level | slice PASS (with `--release` too); tile OPEN, only ir on its `tool:` rows (FAIL on them alone with `--release`) | `make signoff`, `signoff run --release` |
 
 ## Release 1.3
 
@@ -81,8 +81,10 @@ gave SIGNOFF PASS for `dcp_slice` (28 checks) and SIGNOFF OPEN for `dcp_tile`:
 IR drop (ir) is open, on its two `tool:` rows (see *Open items*); every
 project step passed (33). The design is therefore not signed off at the tile.
 The record is commit `bca9409`, which changes no input of the layout.
-`signoff run --release` on `bca9409` had not ended when this was written;
-its verdicts are not reported.
+On that commit `signoff run --release` gives SIGNOFF PASS for `dcp_slice`
+(29 checks, the record among them) and SIGNOFF FAIL for `dcp_tile` with 30
+checks passed, the record among them, and only ir failed, on its two `tool:`
+rows, since the release bars allow no open item.
 
 | figure | Release 1.2 | Release 1.3 | source |
 |---|---|---|---|
