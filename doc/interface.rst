@@ -9,7 +9,10 @@ Tile ports
 ----------
 
 All ports except the AHB-Lite group, ``fabric_clk`` and ``fabric_rst_n`` are
-timed on ``core_clk``. Every transfer is sampled on the rising edge.
+timed on ``core_clk``. Every transfer is sampled on the rising edge. In
+functional mode both clocks run at their rated frequencies, with any phase
+between them. The minimum reset lengths and every bound given in ns rest on
+those frequencies.
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +216,12 @@ decision stage:
 #. Otherwise the key takes the column's next local code in this slice: kind 11.
    Local codes of a column in a slice start at 0 and count up by one.
 
-The filter count of a key is taken after this key's own increment. Every valid
-key increments its four filter counters (saturating at 15) and updates the
-column's sketch, whatever its kind. With ``THRESHOLD`` at 2, a new key is
-therefore plain the first time, is assigned a code the second time and is found
-from the third time on. A ``THRESHOLD`` of 0 acts as 1.
+The filter count of a key is the least of its four counters, taken after this
+key's own increment. Every valid key increments its four filter counters
+(saturating at 15) and updates the column's sketch, whatever its kind. With
+``THRESHOLD`` at 2, a new key is therefore plain the first time, is assigned a
+code the second time and is found from the third time on. A ``THRESHOLD`` of 0
+acts as 1.
 
 Hashes and the sketch
 ---------------------
@@ -304,7 +308,8 @@ with OKAY and zero wait states, except after a reset (see *Resets*).
      - RW
      - 0
      - [0] ``CLEAR``: write 1 to start a software clear. Reads 1 until the clear
-       has finished. Writing 0 has no effect.
+       has finished, and 0 within 200 ns after ``key_ready`` rises again.
+       Writing 0 has no effect.
    * - 0x004
      - ``THRESHOLD``
      - RW
@@ -330,13 +335,14 @@ with OKAY and zero wait states, except after a reset (see *Resets*).
      - ``STATUS``
      - RO
      - 0
-     - [0] ``READY``: the key link is open. [1] ``CLEAR_BUSY``. [15:8]
-       ``TABLE_FULL``, one bit a slice.
+     - [0] ``READY``: the key link is open, that is, no clear or core reset
+       holds ``key_ready`` low. Backpressure leaves it 1. [1] ``CLEAR_BUSY``.
+       [15:8] ``TABLE_FULL``, one bit a slice.
    * - 0x018
      - ``KEYS``
      - RO
      - 0
-     - [31:0] valid input words taken, wrapping.
+     - [31:0] valid input words taken on the key link, wrapping.
    * - 0x01C
      - ``FOUND``
      - RO
@@ -370,15 +376,21 @@ with OKAY and zero wait states, except after a reset (see *Resets*).
      - 0
      - [19:0] column estimate of column *c* (*c* from 0 to 15).
 
+``KEYS`` counts every valid word of a beat at the edge where the beat is taken
+on the key link, whatever ``code_ready`` does. ``FOUND``, ``ASSIGNED`` and
+``PLAIN`` count the words of beats taken on the code link.
+
 ``STATUS``, ``AUTO_PLAIN``, the counters and the estimates are copies of core
 state. They are refreshed continuously, each copy at most 200 ns old while
 ``core_clk`` runs and ``core_rst_n`` is high. All of them come from one copy, so
 a read never returns a value that is half old and half new, but two reads can
 come from different copies. A value written to ``THRESHOLD``, ``LIMIT`` or
 ``FORCE_PLAIN`` reaches the slices within 200 ns. A ``CLEAR`` or an
-``AUTO_PLAIN`` write is a command that the core carries out exactly once. The
-counters and the estimates return to 0 on a core reset and on a clear. A write
-to a read-only register completes with OKAY and changes nothing.
+``AUTO_PLAIN`` write is a command that the core carries out once. A write of the
+same command made while an earlier one waits to start is merged with it (see
+*Requests that meet*). The counters and the estimates return to 0 on a core
+reset and on a clear. A write to a read-only register completes with OKAY and
+changes nothing.
 
 ``KEY_STALLS`` and ``CODE_STALLS`` tell you which side limits a stream: the
 first grows while the tile refuses keys, the second while the receiver refuses
@@ -430,10 +442,20 @@ Resets
        200 ns.
 
 Both clocks must run during a reset. At power-up both resets must be low
-together, each for at least its minimum time. The pass-through stages have no
-reset and keep running during a core reset, so ``pt_out_valid`` always equals
-``pt_in_valid`` of two cycles earlier once the clock has run two cycles, and
-no beat is lost across a core reset.
+together, each for at least its minimum time. ``core_clk`` may stop while no
+beat is in flight and no clear is under way. The slave keeps answering, and
+writes and commands take effect once ``core_clk`` runs again. The pass-through
+stages have no reset and keep running during a core reset, so ``pt_out_valid``
+always equals ``pt_in_valid`` of two cycles earlier once the clock has run two
+cycles, and no beat is lost across a core reset.
+
+A command that the core has not finished when ``core_rst_n`` falls is carried
+out after the reset. A fabric reset returns ``CONTROL`` to 0 at once. A clear
+that the core has taken still runs to its end (``STATUS.CLEAR_BUSY`` shows
+it). A command written meanwhile is merged into it if it is written at least
+10 ns before ``key_ready`` rises at that end, and is otherwise carried out after
+it. A command still crossing when ``fabric_rst_n`` falls is carried out at most
+once.
 
 While ``fabric_rst_n`` is low, and until its synchronised copy is released two
 ``fabric_clk`` cycles later, the slave is idle with ``ahb_hreadyout`` high. A
@@ -467,8 +489,9 @@ Requests that meet
        takes a mix of old and new fields.
    * - ``CLEAR`` or an ``AUTO_PLAIN`` write while the previous command is still
        being carried out
-     - Both are carried out, in order. Two writes to the same ``AUTO_PLAIN``
-       bit before the core acts may be carried out once.
+     - Both are carried out, in order. A ``CLEAR`` written while another waits
+       to start is merged with it. Two writes to the same ``AUTO_PLAIN`` bit
+       before the core acts may be carried out once.
    * - A clear with keys in flight
      - Every beat taken before ``key_ready`` fell uses the old tables.
    * - A key beat offered in the first cycle after ``core_rst_n`` rises

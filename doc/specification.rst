@@ -252,12 +252,14 @@ on the typical-only SRAM view.
 Eviction
 ~~~~~~~~
 
-The eviction queue holds new entries and entries being moved. Its head carries
-a target way and a kick count. When the target slot is empty (its valid flop is
-clear), the head is written and popped. Otherwise the slot is read, and in the
-cycle that the head is written, the old occupant replaces the head with the
-other way as its target. An entry is always in the table, the queue or the
-stash, which is why every lookup compares all three.
+The eviction queue holds new entries and entries being moved. Its head carries a
+target way and a kick count. A new entry is placed first in way 0 with a count
+of 0 kicks, and each displaced occupant is placed in its other way with one kick
+more. When the target slot is empty (its valid flop is clear), the head is
+written and popped. Otherwise the slot is read, and in the cycle that the head
+is written, the old occupant replaces the head with the other way as its target.
+An entry is always in the table, the queue or the stash, which is why every
+lookup compares all three.
 
 Lookups have priority on the single-port banks. An eviction step uses a bank
 only in a cycle when no lookup needs it. Under full load it finds the bank free
@@ -276,8 +278,8 @@ about 60% of the time, and this sets the insert stall rate.
        stops. Later misses are returned plain. Entries in the table, queue and
        stash are still found.
    * - table marked full
-     - Expected near half load, about 250 to 350 entries a slice on random keys,
-       because each bucket holds one entry.
+     - Expected at about 300 to 420 entries a slice on random keys, not far
+       above half load, because each bucket holds one entry.
    * - code exhaustion
      - Local codes of a column in a slice run from 0 to 511. The 513th new key of
        one column in one slice is returned plain. Random keys mark the table full
@@ -328,6 +330,11 @@ high and before insert stalls, gives 6.58 keys per cycle. The requirement is
 the burst storage is placed at the three-wide points. The testbench's reference
 model checks this figure before the RTL is frozen, and the testbench's workload
 run measures it on the RTL (``FIGURE keys_per_cycle``).
+
+The requirement of 6.0 holds once no miss inserts, with the working set held or
+every table full. While the tables fill, insert stalls lower the rate, and
+fresh keys from an empty tile give about 4 keys a cycle over their first 10,000
+cycles.
 
 Latency
 -------
@@ -459,15 +466,17 @@ in the interface description. Inside the tile:
    * - ``core_rst_n``
      - All core state is reset except the pass-through stages, which have no
        reset and keep running, and the held configuration and status buses.
-       After release the core waits for the configuration handshake to come to
-       rest, the slices zero their banks as after a clear, and the key link
-       opens once a configuration bundle has completed.
+       After release the slices zero their banks as after a clear, and the key
+       link opens once the core has taken a configuration bundle after the
+       release.
    * - ``fabric_rst_n``
      - The registers return to their reset values, and the slave's captured
        valid flag is cleared. No register is written while the synchronized
-       reset is asserted. After release the fabric side waits for the handshakes
-       to come to rest before it starts a bundle. The core keeps its tables and
-       takes the reset values with the next bundle.
+       reset is asserted. After release each sender on the fabric side waits
+       only for its acknowledge to be low before it loads a bundle. A command
+       sent while the core still carries out a clear taken before the reset is
+       therefore acknowledged with that clear, and so merged into it. The core
+       keeps its tables and takes the reset values with the next bundle.
 
 The AHB address phase is captured in flops without reset. Its captured valid
 flag is cleared in every cycle in which ``fabric_rst_n`` is low, and no phase is
@@ -513,8 +522,8 @@ within one cycle of its clock, and that cycle is counted as lost.
 The worst case needs 15 core cycles or 6 fabric cycles. A core reset of 16
 cycles therefore outlasts a fabric capture in progress and the return of its
 acknowledge, with 1.2 ns to spare, and a fabric reset of 8 cycles leaves 6.3 ns.
-Both sides still wait after release until the handshake is at rest, so a reset
-at the minimum length tears no bundle in any phase.
+After release each sender still waits for its acknowledge to be low before it
+loads its bus, so a reset at the minimum length tears no bundle in any phase.
 
 Limits
 ------
