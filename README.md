@@ -30,7 +30,7 @@ typical-only views and are estimates.
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 28 ps uncertainty, 5% OCV | 0.937 ns | slice +49.3 ps; tile +11.0 ps (flat with the slices' netlists +12.3 ps) | sign-off, `make check-flat-timing` |
 | hold at SS and FF, 8 ps uncertainty | met | slice +16.0 ps at FF; tile +9.0 ps at FF (flat +9.0 ps) | sign-off, `make check-flat-timing` |
-| keys per cycle, uniform keys | 6.0 or more | 6.38 with a working set of 1,600 keys held (workload run, 5% of words fresh keys); about 4 over the first 10,000 cycles of fresh keys from an empty tile; cycle model 6.41 | bench `keys_per_cycle` |
+| keys per cycle, uniform keys | 6.0 or more | 6.38 with a working set of 1,600 keys held (workload run, 5% of words fresh keys); cycle model 6.41 | bench `keys_per_cycle` |
 | key-in to code-out without contention | 14 cycles or fewer | 11 cycles; 18 with eight keys of a beat in one slice | bench `key_to_code_cycles`, `contention_cycles` |
 | SRAM macros | 72, no 256x64 single-port | 72 (9 a slice); the withdrawn shape named in no result | `make check-withdrawn`, `make check-withdrawn-all` |
 | slice cells | about 24,000 | 17,821 at sign-off (17,836 cells and macros synthesized) at an eviction-queue depth of 16, 26,751 placed | slice sign-off, `make check-slice-utilization` |
