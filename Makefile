@@ -142,15 +142,16 @@ early-slice:
 
 # Benches and design checks of every level, each run in its own folder. The tile's mutants are drawn over
 # every module, the slice's included, so the slice's run leaves them out to keep CI short.
-ci-bench: eco-source
+ci-bench: eco-keys-source
 	signoff run signoff/dcp_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci-dcp_slice
 	signoff run signoff/dcp_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-dcp_tile -j 8
 
 -include flow/dcp_tile/tile.mk
 include eco/eco.mk
+include eco/eco_keys.mk
 
 # Everything that CI runs, in this order
-CI_TARGETS := setup ci-bench sim-unit sim-unit-mutants slice-place slice-equiv check-floorplan early-slice eco-synth early-tile-eco \
+CI_TARGETS := setup ci-bench sim-unit sim-unit-mutants slice-place slice-equiv check-floorplan early-slice eco-keys-synth early-tile-eco-keys \
   check-withdrawn
 
 .NOTPARALLEL: ci
@@ -254,19 +255,19 @@ include scripts/handoff/handoff.mk
 
 # Every level from the checkout to GDS, the sign-off of each and the project's own checks.
 # Each step runs even when an earlier one fails, and the summary names those that failed.
-SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-slvt check-outline check-slice-utilization \
+SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-slvt check-outline check-pin-sides check-slice-utilization \
   check-withdrawn-all check-ir-tile handoff check-liberty check-withdrawn-handoff check-handoff-sdc sim-scan-slice \
   sim-scan-tile sim-xcheck sim-reset-random prove-mutants gatesim-selftest checks-selftest check-ir-selftest \
   check-liberty-selftest check-withdrawn-handoff-selftest check-handoff-sdc-selftest sim-reset-random-selftest \
   power-idle power-idle-selftest check-frozen-files check-frozen-files-selftest
 .PHONY: signoff signoff-tile
-signoff-tile: tile-eco
+signoff-tile: tile-eco-keys
 	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "signoff-tile: another sign-off runs, waiting"; sleep 60; done
 	signoff run signoff/dcp_tile.toml --out $(BUILD)/signoff/dcp_tile -j 4 $(SIGNOFF_ARGS)
 
 signoff:
 	@passed=""; failed=""; \
-	for step in setup slice-views signoff-slice tile-route tile-eco signoff-tile $(SIGNOFF_CHECKS); do \
+	for step in setup slice-views signoff-slice tile-route tile-eco tile-eco-keys signoff-tile $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed="$$passed $$step"; else failed="$$failed $$step"; fi; \
 	done; \
@@ -275,7 +276,7 @@ signoff:
 
 # The tile's picture in the README, at 0.5 um a pixel
 .PHONY: doc-pictures
-doc-pictures: tile-eco
+doc-pictures: tile-eco-keys
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) PICTURE_RESOLUTION=0.5 \
-	  PICTURE_LEFS="$(ROOT)/$(SLICE_VIEWS)/dcp_slice.lef" DEF_FILE=$(ROOT)/$(TILE_ECO_RESULTS)/6_final.def \
+	  PICTURE_LEFS="$(ROOT)/$(SLICE_VIEWS)/dcp_slice.lef" DEF_FILE=$(ROOT)/$(TILE_FINAL_RESULTS)/6_final.def \
 	  IMAGE_FILE=$(ROOT)/doc/images/tile_routed.png openroad -no_splash -gui -exit flow/scripts/doc_picture.tcl

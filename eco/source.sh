@@ -3,13 +3,16 @@
 set -eu
 
 source_dir=$1
-patch_file=$2
+shift
 
 echo "eco: patching a copy of rtl/, tb/ and design.json into $source_dir"
 rm -rf "$source_dir"
 mkdir -p "$source_dir"
 cp -r rtl tb design.json "$source_dir"/
-patch -d "$source_dir" -p1 --batch --forward --quiet < "$patch_file"
+for patch_file in "$@"; do
+  echo "eco: applying $patch_file"
+  patch -d "$source_dir" -p1 --batch --forward --quiet < "$patch_file"
+done
 
 # Point the copy's design description at the patched files, from the project's root
 python3 - "$source_dir" <<'PYTHON'

@@ -1,17 +1,23 @@
 include = ["signoff/dcp_tile.limits.toml", "signoff/dcp_tile.bumps.toml"]
-# The tile of Release 1.3 is Release 1.2's routed tile with the link stall
-# counters patched in, and the changed RTL and testbench are a patched copy.
-design = "build/eco/design.json"
+# The tile is Release 1.3's routed tile with the word count of KEYS patched
+# to the key link, and the changed RTL and testbench are a patched copy.
+design = "build/eco_keys/design.json"
 
 [files]
-synth = "build/eco/synth/dcp_tile.v"
-def = "build/tile_flow/results/asap7/dcp_tile/eco/6_final.def"
-gds = "build/tile_flow/results/asap7/dcp_tile/eco/6_final.gds"
+synth = "build/eco_keys/synth/dcp_tile.v"
+def = "build/tile_flow/results/asap7/dcp_tile/eco_keys/6_final.def"
+gds = "build/tile_flow/results/asap7/dcp_tile/eco_keys/6_final.gds"
 
 [frozen]
-start = "build/tile_flow/results/asap7/dcp_tile/base/6_final.def"
+start = "build/tile_flow/results/asap7/dcp_tile/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the link stall counters are an engineering change on Release 1.2's routed tile, whose cells stay in place"
+# The gates that counted the words of beats leaving the key input register, which nothing reads now
+except = [
+  "_098749_", "_098787_", "_098788_", "_098789_", "_081099_", "_098748_", "_086802_", "_086801_", "_086804_",
+  "_081098_", "_086800_", "_086803_", "_081076_", "_081431_", "_086645_", "_074496_", "_075138_", "_074495_",
+  "_081101_", "_075137_", "rebuffer16189", "_081100_", "_074494_", "_074815_", "_075139_",
+]
+reason = "the word count of KEYS is an engineering change on Release 1.3's routed tile, whose cells stay in place, and the old count's 25 gates are removed"
 
 [[mode]]
 name = "func"

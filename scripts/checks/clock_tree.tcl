@@ -25,18 +25,23 @@ proc spread {values} {
 # of their own and are no leaves of the register tree.
 set groups [dict create]
 set memory_arrivals {}
+set slews [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
   set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
-    lappend memory_arrivals $arrival
-    continue
-  }
   set group $level
   foreach instance $instances {
     if {[string match $instance/* [get_full_name $pin]]} {
       set group $block
       break
     }
+  }
+  set slew [get_property $pin slew_max]
+  if {![dict exists $slews $group] || $slew > [lindex [dict get $slews $group] 0]} {
+    dict set slews $group [list $slew [get_full_name $pin]]
+  }
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+    lappend memory_arrivals $arrival
+    continue
   }
   dict lappend groups $group $arrival
 }
@@ -57,6 +62,13 @@ if {[llength $memory_arrivals]} {
   lassign [spread $memory_arrivals] mean low high
   puts [format "%s: note: %s %s %d memory clock pins: mean %.1f ps, %.1f to %.1f" \
     $check $level $corner [llength $memory_arrivals] $mean $low $high]
+}
+
+# Report the largest clock-pin slew of each level, memories included
+# Sign-off judges clock-pin slew at the typical corner, so this corner's figure is reported only.
+dict for {group entry} $slews {
+  lassign $entry slew pin
+  puts [format "%s: note: %s %s largest clock-pin slew in %s: %.1f ps at %s" $check $level $corner $group $slew $pin]
 }
 
 # Judge the skew over every register of the level

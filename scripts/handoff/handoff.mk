@@ -9,7 +9,7 @@ HANDOFF_TILE_VIEWS ?= $(HANDOFF)/tile_views
 HANDOFF_MODES ?= func shift
 HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
 HANDOFF_SLICE_RESULTS := $(BUILD)/dcp_slice/results/asap7/dcp_slice/base
-HANDOFF_TILE_RESULTS := $(TILE_ECO_RESULTS)
+HANDOFF_TILE_RESULTS := $(TILE_FINAL_RESULTS)
 
 # Files of the hand-off: level, kind, corner or mode, the target that makes it, source, name
 # An SDC is one mode at one corner, named as mode,corner. The views' own SDC
@@ -23,12 +23,12 @@ HANDOFF_FILES := \
   dcp_slice netlist - slice-route $(HANDOFF_SLICE_RESULTS)/6_final.v dcp_slice.v \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     dcp_slice sdc $(mode),$(corner) handoff-sdc $(HANDOFF_SDC_DIR)/dcp_slice_$(mode)_$(corner).sdc dcp_slice_$(mode)_$(corner).sdc)) \
-  dcp_tile gds - tile-eco $(HANDOFF_TILE_RESULTS)/6_final.gds dcp_tile.gds \
+  dcp_tile gds - tile-eco-keys $(HANDOFF_TILE_RESULTS)/6_final.gds dcp_tile.gds \
   dcp_tile lef - handoff-tile-views $(HANDOFF_TILE_VIEWS)/dcp_tile.lef dcp_tile.lef \
   $(foreach corner,$(HANDOFF_CORNERS), \
     dcp_tile liberty $(corner) handoff-tile-views $(HANDOFF_TILE_VIEWS)/dcp_tile_$(corner).lib dcp_tile_$(corner).lib \
     dcp_tile spef $(corner) handoff-tile-views $(HANDOFF_TILE_VIEWS)/dcp_tile_$(corner).spef dcp_tile_$(corner).spef) \
-  dcp_tile netlist - tile-eco $(HANDOFF_TILE_RESULTS)/6_final.v dcp_tile.v \
+  dcp_tile netlist - tile-eco-keys $(HANDOFF_TILE_RESULTS)/6_final.v dcp_tile.v \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     dcp_tile sdc $(mode),$(corner) handoff-sdc $(HANDOFF_SDC_DIR)/dcp_tile_$(mode)_$(corner).sdc dcp_tile_$(mode)_$(corner).sdc))
 
@@ -38,7 +38,7 @@ handoff_entries = $(if $(1),--entry $(wordlist 1,6,$(1)) $(call handoff_entries,
 # Link the files, write the manifest, then look into both GDS files
 # The tile's GDS must hold the eight slices and, in them, 72 memories: four
 # fakeram7_128x64 and five fakeregfile_128x64 in each slice.
-handoff: slice-views tile-eco handoff-tile-views handoff-sdc
+handoff: slice-views tile-eco-keys handoff-tile-views handoff-sdc
 	@$(HANDOFF_PYTHON) scripts/handoff/assemble.py --out $(HANDOFF) $(call handoff_entries,$(HANDOFF_FILES))
 	@failures=0; \
 	$(HANDOFF_PYTHON) scripts/handoff/gds_cells.py $(HANDOFF)/dcp_tile/dcp_tile.gds dcp_tile \
