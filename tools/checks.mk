@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 .PHONY: check-flat-timing check-clock-tree check-slvt check-outline check-slice-utilization \
-        check-withdrawn-all checks-selftest
+        check-withdrawn-all check-pin-sides checks-selftest
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_SCRIPTS := scripts/checks
@@ -9,7 +9,7 @@ CHECKS_CASES := tests/cases/checks
 CHECKS_PYTHON := $(or $(PYTHON_EXE),python3) -B
 CHECKS_SIGNOFF := $(BUILD)/signoff
 CHECKS_SLICE_RESULTS := $(BUILD)/dcp_slice/results/asap7/dcp_slice/base
-CHECKS_TILE_RESULTS := $(TILE_ECO_RESULTS)
+CHECKS_TILE_RESULTS := $(TILE_FINAL_RESULTS)
 CHECKS_LEFS = $(wildcard $(PLATFORM_COPY)/lef/*.lef)
 
 # Timing sessions, one a level and corner
@@ -53,6 +53,10 @@ check-outline:
 	test -n "$$lef" || { echo "outline: FAIL  the tile flow names no TILE_SLICE_LEF"; exit 1; }; \
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/outline.py $(CHECKS_TILE_RESULTS)/6_final.def $(BUILD)/dcp_tile/placed.def \
 	  --lef $$lef --cell-lefs $(CHECKS_LEFS)
+
+# Signal pins of the routed tile on their edges
+check-pin-sides:
+	@$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/pin_sides.py $(CHECKS_TILE_RESULTS)/6_final.def
 
 check-slice-utilization:
 	@$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/slice_utilization.py $(CHECKS_SLICE_RESULTS)/6_final.def \
@@ -100,6 +104,8 @@ checks-selftest:
 	expect outline_channel 'FAIL  channel u_slice0 to u_slice1: 20.000' \
 	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/outline.py $(CHECKS_CASES)/outline/square_tile.def \
 	    --lef $(CHECKS_CASES)/outline/cells.lef --cell-lefs $(CHECKS_CASES)/outline/cells.lef; \
+	expect pin_sides 'FAIL  key_data\[1\] \(key_ north\) touches south' \
+	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/pin_sides.py $(CHECKS_CASES)/pin_sides/wrong_edge.def; \
 	expect slice_utilization 'FAIL  synthesized .*60.0%' \
 	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/slice_utilization.py $(CHECKS_CASES)/utilization/full_slice.def \
 	    --synth $(CHECKS_CASES)/utilization/full_slice.v --lefs $(CHECKS_CASES)/utilization/cells.lef; \

@@ -7,9 +7,9 @@ GATESIM_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_CELLS := $(GATESIM)/cells.v
 GATESIM_MODELS := models/ICGx1_ASAP7_75t_L.sv models/ICGx8DC_ASAP7_75t_L.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 GATESIM_SLICE_NETLIST ?= $(BUILD)/dcp_slice/results/asap7/dcp_slice/base/6_final.v
-GATESIM_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
+GATESIM_TILE_NETLIST ?= $(TILE_FINAL_RESULTS)/6_final.v
 comma := ,
-GATESIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+GATESIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_FINAL_DESIGN)"))["files"]))')
 GATESIM_FROZEN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Four states from X, no random start, at most three threads, five minutes a run
@@ -55,7 +55,7 @@ sim-scan-tile: $(GATESIM_CELLS)
 	@start=$$EPOCHREALTIME; $(call gatesim_shift,$(GATESIM)/tile,tile_scan_tb,$(GATESIM_SLICE_NETLIST) $(GATESIM_TILE_NETLIST),$(GATESIM)/tile/shift.log); \
 	  $(call gatesim_verdict,$(GATESIM)/tile/shift.log,^scan shift: [0-9]+ passed$(comma) 0 failed$$,sim-scan-tile)
 
-sim-xcheck: $(GATESIM_CELLS) eco-source
+sim-xcheck: $(GATESIM_CELLS) eco-keys-source
 	@mkdir -p $(GATESIM)/xcheck
 	@echo "sim-xcheck: RTL of dcp_tile"
 	@start=$$EPOCHREALTIME; $(call gatesim_xcheck_rtl,$(GATESIM)/xcheck/tile.log,); \
@@ -74,7 +74,7 @@ gatesim_case = python3 scripts/gatesim/expect_fail.py --results $(GATESIM_RESULT
 gatesim_break = python3 scripts/gatesim/break_netlist.py --chains $(GATESIM_SELFTEST)/$(1)/chains.json --netlist $(2) \
   --out $(GATESIM_SELFTEST)/$(3).v --fault $(3)
 
-gatesim-selftest: $(GATESIM_CELLS) eco-source
+gatesim-selftest: $(GATESIM_CELLS) eco-keys-source
 	@rm -rf $(GATESIM_SELFTEST) && mkdir -p $(GATESIM_SELFTEST)
 	@echo "gatesim-selftest: traces of the good netlists"
 	@$(call gatesim_trace,$(GATESIM_SELFTEST)/slice,dcp_slice=$(GATESIM_SLICE_NETLIST),dcp_slice) \

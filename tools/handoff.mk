@@ -10,7 +10,7 @@ HANDOFF_THREADS := 4
 # The views go to the hand-off folder, with stamps of their own, so that the
 # tile flow's folders are only read.
 HANDOFF_TILE_VIEWS ?= $(HANDOFF)/tile_views
-HANDOFF_TILE_ORFS = $(TILE_ECO_ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(ROOT)/$(HANDOFF)/logs
+HANDOFF_TILE_ORFS = $(TILE_FINAL_ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(ROOT)/$(HANDOFF)/logs
 
 # laypnr times the inputs of a gate that share a net as switching together
 # when it writes a timing model, but not on the paths that report_checks
@@ -22,10 +22,10 @@ TILE_VIEW_TIMER_SETUP := set_joint_inputs 0
 HANDOFF_TIMER_SETUP_dcp_tile = $(TILE_VIEW_TIMER_SETUP)
 HANDOFF_TIMER_SETUP_dcp_slice =
 
-handoff-tile-views: tile-eco slice-views
+handoff-tile-views: tile-eco-keys slice-views
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAGE) tile_views_$$corner $(HANDOFF)/stamps \
-	    "$(TILE_ECO_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) $(TOOLS_DIR)/handoff.mk \
+	    "$(TILE_FINAL_RESULTS)/6_final.odb $(TILE_ROOT)/flow/scripts/tile_abstract.tcl $(TILE_CONSTRAINTS) $(TOOLS_DIR)/handoff.mk \
 	     $(SLICE_VIEWS)/dcp_slice.lef $(SLICE_VIEWS)/dcp_slice_$$corner.lib" \
 	    "$(HANDOFF_TILE_VIEWS)/dcp_tile_$$corner.lib $(HANDOFF_TILE_VIEWS)/dcp_tile_$$corner.spef" \
 	    $(HANDOFF_TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
@@ -44,7 +44,7 @@ HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
 HANDOFF_MODES ?= func shift
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 HANDOFF_LAYOUT_dcp_slice = $(SLICE_RESULTS)/6_final.odb
-HANDOFF_LAYOUT_dcp_tile = $(TILE_ECO_RESULTS)/6_final.odb
+HANDOFF_LAYOUT_dcp_tile = $(TILE_FINAL_RESULTS)/6_final.odb
 HANDOFF_CONSTRAINTS_dcp_slice = constraints/dcp_slice_$(1).sdc
 HANDOFF_CONSTRAINTS_dcp_tile = constraints/dcp_tile_$(1).sdc constraints/dcp_tile_crossings.sdc
 handoff_spef = $(if $(filter dcp_slice,$(1)),$(SLICE_VIEWS)/dcp_slice_$(2).spef,$(HANDOFF_TILE_VIEWS)/dcp_tile_$(2).spef)
@@ -69,7 +69,7 @@ handoff_resolve = $(STAGE) sdc_$(1)_$(2)_$(3) $(HANDOFF)/stamps \
         echo "handoff-sdc: FAIL  $(1) $(2) $(3), see $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log"; exit 1; }; \
       grep -h "^resolve_sdc: [0-9]" $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log'
 
-handoff-sdc: slice-views tile-eco handoff-tile-views
+handoff-sdc: slice-views tile-eco-keys handoff-tile-views
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@$(foreach level,dcp_slice dcp_tile,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_resolve,$(level),$(mode),$(corner)) || exit 1;)))
@@ -79,7 +79,7 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 HANDOFF_LIMIT ?= 900
 HANDOFF_FLOW_dcp_slice = $(SLICE_ROUTE_ORFS)
-HANDOFF_FLOW_dcp_tile = $(TILE_ECO_ORFS)
+HANDOFF_FLOW_dcp_tile = $(TILE_FINAL_ORFS)
 HANDOFF_MEMORY_LIBS := $(addprefix $(ROOT)/$(LIBERTY_DIR)/,fakeram7_128x64.lib fakeregfile_128x64.lib)
 
 # Libraries beside the corner's cells: $(1) level, $(2) corner

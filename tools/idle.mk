@@ -4,7 +4,7 @@
 
 # Layout under measure, by default the current build's
 IDLE_BUILD ?= $(BUILD)
-IDLE_TILE_RESULTS ?= $(IDLE_BUILD)/tile_flow/results/asap7/dcp_tile/eco
+IDLE_TILE_RESULTS ?= $(IDLE_BUILD)/tile_flow/results/asap7/dcp_tile/eco_keys
 IDLE_SLICE_RESULTS ?= $(IDLE_BUILD)/dcp_slice/results/asap7/dcp_slice/base
 IDLE_TILE_SPEF ?= $(IDLE_BUILD)/handoff/tile_views/dcp_tile_tt.spef
 IDLE_SLICE_SPEF ?= $(IDLE_BUILD)/dcp_slice/views/dcp_slice_tt.spef

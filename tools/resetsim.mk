@@ -45,7 +45,7 @@ resetsim-%: $(RESETSIM_CELLS)
 	    grep -m 8 -E "^reset: FAIL|BENCH FAIL|ERROR|error:" $(RESETSIM)/runs/$*.log; exit 1; fi
 
 # Every run goes on when one fails, and a run with no verdict counts as failed
-sim-reset-random: $(RESETSIM_CELLS) eco-source
+sim-reset-random: $(RESETSIM_CELLS) eco-keys-source
 	@rm -rf $(RESETSIM)/runs && mkdir -p $(RESETSIM)/runs
 	@echo "sim-reset-random: $(words $(RESETSIM_RUNS)) runs ($(RESETSIM_LEVELS); orders $(RESETSIM_ORDERS);" \
 	  "seeds $(RESETSIM_SEEDS)), $(RESETSIM_JOBS) at a time"
