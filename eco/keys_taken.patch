@@ -1,12 +1,13 @@
 diff --git a/design.json b/design.json
-index 276c806..efcd2ab 100644
+index 276c806..4626b95 100644
 --- a/design.json
 +++ b/design.json
-@@ -77,6 +77,7 @@
+@@ -76,7 +76,7 @@
+       "+test=resets",
        "+test=clear",
        "+test=ahb",
-       "+test=link_stalls",
-+      "+test=keys_taken",
+-      "+test=link_stalls",
++      "+test=link_counters",
        "+test=columns",
        "+test=full",
        "+test=lanes",
@@ -117,19 +118,20 @@ index 8b20755..225f77a 100644
    assign accept = key_valid & key_ready;
    assign main_free = !beat_valid | finish;
 diff --git a/tb/bench_runs.txt b/tb/bench_runs.txt
-index 7724fa8..95c8ea3 100644
+index 7724fa8..da3e5a2 100644
 --- a/tb/bench_runs.txt
 +++ b/tb/bench_runs.txt
-@@ -5,6 +5,7 @@
+@@ -4,7 +4,7 @@
+ +test=resets
  +test=clear
  +test=ahb
- +test=link_stalls
-++test=keys_taken
+-+test=link_stalls
+++test=link_counters
  +test=columns
  +test=full
  +test=lanes
 diff --git a/tb/dcp_tile_tb.sv b/tb/dcp_tile_tb.sv
-index a7ddc19..1f71a79 100644
+index a7ddc19..86818d7 100644
 --- a/tb/dcp_tile_tb.sv
 +++ b/tb/dcp_tile_tb.sv
 @@ -157,6 +157,10 @@ module dcp_tile_tb;
@@ -264,22 +266,21 @@ index a7ddc19..1f71a79 100644
      power_up();
      offer_enable = 1'b1;
 -    if (!(test_name inside {"workload", "latency", "stalls", "resets", "clear", "ahb", "link_stalls", "columns", "full", "lanes", "random"})) begin
-+    if (!(test_name inside {"workload", "latency", "stalls", "resets", "clear", "ahb", "link_stalls", "keys_taken", "columns", "full", "lanes", "random"})) begin
++    if (!(test_name inside {"workload", "latency", "stalls", "resets", "clear", "ahb", "link_counters", "columns", "full", "lanes", "random"})) begin
        board.fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -1912,6 +2004,14 @@ module dcp_tile_tb;
+@@ -1904,10 +1996,11 @@ module dcp_tile_tb;
      end
    end
  
-+  initial begin : keys_taken_process
-+    wait (tests_go);
-+    if (test_name == "keys_taken") begin
-+      test_keys_taken();
-+      finish_run();
-+    end
-+  end
-+
-   initial begin : columns_process
+-  initial begin : link_stalls_process
++  initial begin : link_counters_process
      wait (tests_go);
-     if (test_name == "columns") begin
+-    if (test_name == "link_stalls") begin
++    if (test_name == "link_counters") begin
+       test_link_stalls();
++      test_keys_taken();
+       finish_run();
+     end
+   end
