@@ -304,7 +304,7 @@ budget that binds, and minor when it changes no result.
        ``key_ready`` rises again are counted, so ``KEY_STALLS`` reads 2, not 0.
      - minor
      - None needed. The interface description states it.
-     - The testbench's ``link_stalls`` run.
+     - The testbench's ``link_counters`` run.
    * - K3
      - ``code_ready`` is held low during a clear's drain. ``CODE_STALLS``
        grows while ``CLEAR`` reads 1 and is zeroed at the end, so it never
@@ -312,7 +312,7 @@ budget that binds, and minor when it changes no result.
      - minor
      - None. A clear returns every counter to 0, and the interface
        description says so for this counter.
-     - The testbench's ``link_stalls`` run.
+     - The testbench's ``link_counters`` run.
    * - K4
      - A core reset with ``key_valid`` held high. The copies are not
        refreshed while the reset is low, and after it the counter adds every
@@ -320,7 +320,7 @@ budget that binds, and minor when it changes no result.
      - minor
      - The 200 ns bound of the copies applies while ``core_rst_n`` is high,
        and the interface description says so.
-     - The testbench's ``link_stalls`` run, with ``key_valid`` held across
+     - The testbench's ``link_counters`` run, with ``key_valid`` held across
        the rise of ``core_rst_n`` and after a core reset alone.
    * - K5
      - A write to 0x028 or 0x02C, which the proposal left open.
@@ -386,6 +386,18 @@ budget that binds, and minor when it changes no result.
        stands as a patch that the build applies to a copy, and the tile's
        sign-off reads the patched copy.
      - The rebuilt start's DEF checksum, and sign-off ``frozen``.
+   * - K13
+     - ``code_ready`` is held low and key beats are offered until the tile
+       stops taking them. ``KEYS`` counted a beat's words when the beat left
+       the key input register, so the beat waiting there was left out for as
+       long as the code link stood still (264 read for 272 words taken).
+     - moderate
+     - ``KEYS`` counts the valid words of each beat where ``key_valid`` and
+       ``key_ready`` are both high, patched into the routed tile as a second
+       engineering change.
+     - The testbench's ``link_counters`` run, which reads ``KEYS`` 300 ns to
+       1.8 us after the last beat taken, with every lane valid and with lanes
+       valid at random after a clear and after a core reset.
 
 These cases were worked through and gave no failing case: repeats of one key in
 successive beats, one key in several lanes of a beat, an entry that moves

@@ -410,9 +410,7 @@ Link stall counters
 
 ``KEY_STALLS`` and ``CODE_STALLS`` count the core cycles in which the key link
 or the code link waits, so that a driver can tell whether the tile or the
-column writer limits a scan. They were added after RTL freeze for Release 1.3,
-the second RTL change after freeze, because the word counters alone cannot
-show which side holds a stream back. Each link has a
+column writer limits a scan, which the word counters alone cannot show. Each link has a
 ``dcp_tile_stall_counter`` in the core control. It registers the link's wait
 condition (``valid`` high and ``ready`` low) and adds it a cycle later, as the
 word counters do, and the core reset and the clear's zeroing cycle clear both
@@ -420,11 +418,18 @@ registers. The two counts travel above the older fields of the status bundle,
 which grows from 474 to 538 bits while every older field keeps its bit
 position, and the register decode maps word indices 0x0A and 0x0B.
 
-The change reaches only the top's registers and the core state that they copy,
-so it is made as an engineering change on Release 1.2's routed tile (see
+The word counters count in the same way. ``KEYS`` adds the valid words of
+each beat taken on the key link, counted in the key input register from the
+lane valid bits of ``key_data`` where ``key_valid`` and ``key_ready`` are both
+high, so a beat that waits in the key input register is already counted.
+``FOUND``, ``ASSIGNED`` and ``PLAIN`` add the words of each beat taken on the
+code link.
+
+Both changes reach only the top's registers and the core state that they
+copy, so they are made as engineering changes on the routed tile (see
 *Engineering change*), with the slices and every placed cell of the top
 unchanged. The frozen RTL and testbench stay in the checkout as they are, and
-the change stands as a patch that the build applies to a copy.
+each change stands as a patch that the build applies to a copy.
 
 Clear and resets
 ----------------
@@ -1070,6 +1075,18 @@ and with 350 ps of clock uncertainty on ``core_clk``, so that the counters'
 adders leave room for the wires and leaves of a tree that is not built again.
 Its registers take the names that a fresh synthesis of the changed RTL gives
 them, and that synthesis is what the final netlist is proved equal to.
+
+The word count of ``KEYS`` is patched into that tile (Release 1.3) in the same
+two steps, after the flow has rebuilt it and matched its DEF against Release
+1.3's checksum. The patch step adds a 30-cell count of the eight lane valid
+bits, cleared by the core reset and by the zeroing cycle, and moves the D pins
+of the four ``keys_step`` registers onto it. Its inputs are the stall
+counters' taps on ``key_valid``, ``key_ready`` and the control's registers, and
+a new buffer beside the input buffer of each lane's valid bit. The 25 gates
+of the old count, which took the words as they left the key input register,
+then drive nothing and are removed. The route step is the first change's.
+Both patches apply in order to one copy of the RTL and testbench, and a fresh
+synthesis of that copy is what the final netlist is proved equal to.
 
 Figures to come
 ---------------
