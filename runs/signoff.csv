@@ -21,7 +21,7 @@ dcp_tile,bench_key_to_code_cycles,11
 dcp_tile,bench_keys_per_cycle,6.38
 dcp_tile,bench_workload_end_ns,9575.4
 dcp_tile,bench_workload_start_ns,656.1
-dcp_tile,cell_area_um2,14427.3
+dcp_tile,cell_area_um2,14430.2
 dcp_tile,core_area_um2,26789.2
 dcp_tile,die_area_um2,125587
 dcp_tile,excepted_endpoints,2476
@@ -29,8 +29,8 @@ dcp_tile,exceptions,8
 dcp_tile,hold_slack_ns,0.009016
 dcp_tile,max_delays_ns,0.937
 dcp_tile,period_ns,0.937
-dcp_tile,power_mw,474.426
-dcp_tile,setup_slack_ns,0.011012
-dcp_tile,synth_cells,62452
+dcp_tile,power_mw,474.431
+dcp_tile,setup_slack_ns,0.009781
+dcp_tile,synth_cells,61609
 dcp_tile,timed_endpoints,99162
-dcp_tile,wire_length_um,1.38274e+06
+dcp_tile,wire_length_um,1.38353e+06
