@@ -56,8 +56,16 @@ Every figure below names the run that made it. The runs are these:
        Release 1.3, on the layout of run 2026-12-25 tile h with the link stall
        counters patched in (run 2026-12-25 eco g, described in
        ``runs/2026-12-25-link-stall-eco.rst``), which wrote the tile's rows of
-       ``runs/signoff.csv``. Verdict SIGNOFF OPEN: only the IR drop, on the command's ``tool:`` rows. The hand-off views come
-       from this layout.
+       ``runs/signoff.csv``. Verdict SIGNOFF OPEN: only the IR drop, on the
+       command's ``tool:`` rows.
+   * - tile sign-off run 2026-12-26 keys a
+     - The whole sign-off run of the tile with ``--record`` in
+       ``make signoff`` from a clean checkout of commit ``01441dc``, on the
+       layout of run 2026-12-25 eco g with the word count of ``KEYS``
+       patched in (run 2026-12-26 keys a, described in
+       ``runs/2026-12-26-keys-taken-eco.rst``), which wrote the tile's rows of
+       ``runs/signoff.csv``. Verdict SIGNOFF OPEN: only the IR drop, on the
+       command's ``tool:`` rows. The hand-off views come from this layout.
    * - slice sign-off run
      - The whole sign-off run of the slice with ``--record`` in the same
        ``make signoff``, on the layout of run 2026-12-25 slice f
@@ -148,7 +156,9 @@ Pins
 The die is 493.776 x 254.34 um. The table gives the signal pins of the routed
 layout of tile sign-off run 2026-12-25 h by edge, read from its
 DEF, with each pin's placed position from the die's lower-left corner. The
-engineering change of Release 1.3 keeps every pin (sign-off's ``frozen``).
+engineering changes keep every pin (sign-off's ``frozen``), and
+``make check-pin-sides`` holds every signal pin of the final layout to its
+edge in the same ``make signoff`` (2,232 pins).
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +433,7 @@ from every gate.
 Clocks
 ------
 
-Tile sign-off run 2026-12-25 eco g measured the insertion delay of each clock as the mean
+Tile sign-off run 2026-12-26 keys a measured the insertion delay of each clock as the mean
 arrival at the top's registers, and the port skew as the largest distance of
 a port register from that mean. The window is 5% of the period.
 
@@ -437,8 +447,8 @@ a port register from that mean. The window is 5% of the period.
      - window (ps)
    * - ``core_clk``
      - SS
-     - 431.0
-     - 9.3
+     - 431.1
+     - 9.2
      - 46.85
    * - ``core_clk``
      - TT
@@ -448,12 +458,12 @@ a port register from that mean. The window is 5% of the period.
    * - ``core_clk``
      - FF
      - 266.9
-     - 10.6
+     - 10.5
      - 46.85
    * - ``fabric_clk``
      - SS
      - 243.0
-     - 5.7
+     - 5.8
      - 125
    * - ``fabric_clk``
      - TT
@@ -466,16 +476,18 @@ a port register from that mean. The window is 5% of the period.
      - 5.1
      - 125
 
-The functional mode has 2,448 port registers on ``core_clk`` and 607 on
+The functional mode has 2,452 port registers on ``core_clk`` and 607 on
 ``fabric_clk``. In shift mode every register on a chain counts as a port
-register, and the port skew is at most 11.7 ps on ``core_clk`` and 5.7 ps on
+register, and the port skew is at most 11.7 ps on ``core_clk`` and 5.8 ps on
 ``fabric_clk`` against a 500 ps window. The largest clock-pin slew is
-47.7 ps at TT, against 60 ps. The Liberty arcs of the tile count from its
+47.7 ps at TT, against 60 ps. The tree is not built to that limit at SS,
+where the top's largest clock-pin slew is 64.0 ps and the slices' 49.4 ps
+(``make check-clock-tree``). The Liberty arcs of the tile count from its
 clock pins and include the insertion delay. Inside each slice, the mean of
 the registers is 188.4 ps after the slice's clock pin at SS in the slice's own
 views, and the tile delays each slice's pin so that this mean meets the
 top's registers. Over the top's and the slices' registers together the skew
-is 25.6 ps at SS and 26.2 ps at FF, and the two means lie 0.8 ps apart at SS
+is 25.4 ps at SS and 26.2 ps at FF, and the two means lie 0.7 ps apart at SS
 and 5.5 ps at FF (``make check-clock-tree`` in the same ``make signoff``),
 against the specification's 30 ps. Each memory clock pin sits behind its own
 clock gate, which the slice's tree balances with the registers.
@@ -548,7 +560,7 @@ the pad's centre height and 5 um above and below
    * - VSS
      - where i + j is odd, 100 bumps
 
-The current is the power of tile sign-off run 2026-12-25 eco g divided by 0.7 V. The run
+The current is the power of tile sign-off run 2026-12-26 keys a divided by 0.7 V. The run
 took its activity from the testbench's workload run at TT, and counted each
 slice at the power of the slice sign-off run. The same current flows in
 through VDD and out through VSS.
@@ -599,7 +611,7 @@ The static drop that the tile may add is 2.0% of the supply in the top and
      - 2.0%
      - 1.40% (9.82 mV)
      - 1.37% (9.60 mV)
-     - ``make check-ir-tile`` on the layout of run 2026-12-25 eco g, passes
+     - ``make check-ir-tile`` on the layout of run 2026-12-26 keys a, passes
    * - ``dcp_tile`` with ``dcp_slice``
      - 3.0%
      - 1.67%
@@ -608,15 +620,15 @@ The static drop that the tile may add is 2.0% of the supply in the top and
    * - ``dcp_tile``, the spine's cells
      - 2.0%
      - 0.54% (3.75 mV)
-     - 0.52% (3.64 mV)
-     - ``make check-ir-tile`` on the layout of run 2026-12-25 eco g
+     - 0.52% (3.65 mV)
+     - ``make check-ir-tile`` on the layout of run 2026-12-26 keys a
    * - ``dcp_tile``, sign-off's figure
      - 2.0%
      - 2.22% (15.6 mV)
      - 2.01% (14.1 mV)
-     - tile sign-off run 2026-12-25 eco g, open
+     - tile sign-off run 2026-12-26 keys a, open
 
-Tile sign-off run 2026-12-25 eco g places each slice's whole current at one node
+Tile sign-off run 2026-12-26 keys a places each slice's whole current at one node
 at the slice's centre, and its worst drop lies there, which no buildable grid
 shows. ``make check-ir-tile`` spreads each slice's current over its M5 straps
 in proportion to the slice's own current map. Its worst points are the
@@ -630,7 +642,7 @@ What is not signed off
 ----------------------
 
 The tile is not signed off. The open items stand in ``signoff/pending``. The
-figures are those of tile sign-off run 2026-12-25 eco g and of the project's
+figures are those of tile sign-off run 2026-12-26 keys a and of the project's
 checks in the same ``make signoff``.
 
 .. list-table::
@@ -646,7 +658,7 @@ checks in the same ``make signoff``.
 
 Every other project check in that ``make signoff`` passes, the clock tree
 and the Liberty views against the layout's timing among them. Flat timing of
-the tile with each slice's netlist and SPEF passes: setup +12.3 ps at SS and
+the tile with each slice's netlist and SPEF passes: setup +12.1 ps at SS and
 hold +9.0 ps at FF (``make check-flat-timing``). Use the
 views as estimates until the README reports a passing sign-off at both
 levels.
@@ -850,3 +862,54 @@ threshold voltage the tree's trim swapped, each in its own footprint. The
 nets rerouted include the start's nets that the incremental route moved to
 make room. The new flops lengthen top chain 34 by 130 (to 2,727) and chain 39
 by 64 (to 680), and ``make sim-scan-tile`` shifts all 40 chains.
+
+Engineering change of the word count
+------------------------------------
+
+``KEYS`` counts the valid words of each beat where ``key_valid`` and
+``key_ready`` are both high (interface description, *Registers*). The change
+is patched into Release 1.3's routed tile in the same way as the stall
+counters (specification, *Engineering change*), so the ports, pins, pin order,
+outline and every kept cell of the top are those of Release 1.3, and the
+slices are Release 1.2's byte for byte. The build rebuilds Release 1.3's tile
+and checks that its DEF is Release 1.3's (sha256 ``3fa3866c...``). The Liberty
+views change in the setup arcs of ``key_valid`` and of the lane valid bits
+``key_data[64i+63]``, which now reach the word step registers. Take the views
+and SDC from the hand-off of this layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - Release 1.3
+     - word count
+   * - cells added, removed, moved, resized
+     -
+     - 53, 25, 0, 6
+   * - nets rerouted
+     -
+     - 561
+   * - setup at SS, hold at FF
+     - +11.0 ps, +9.0 ps
+     - +9.8 ps, +9.0 ps
+   * - flat setup at SS, hold at FF
+     - +12.3 ps, +9.0 ps
+     - +12.1 ps, +9.0 ps
+   * - skew over all registers, SS and FF
+     - 25.6 ps, 26.2 ps
+     - 25.4 ps, 26.2 ps
+   * - power at TT, workload
+     - 474.4 mW
+     - 474.4 mW
+   * - top cell area
+     - 14,427 um2
+     - 14,430 um2
+
+The figures of the word count come from tile sign-off run 2026-12-26 keys a
+and its ``make signoff``. The 53 cells are the patch netlist's 30, eight
+buffers that tap the lane valid bits beside their input buffers, and 15
+repair buffers. The 25 removed cells are the gates of the old count, which
+sign-off's ``frozen`` lists by name. The six resized cells are threshold
+swaps in their own footprints. The worst setup path of the tile is now the
+new count, from ``key_data[127]`` to a word step register.

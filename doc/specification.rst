@@ -1030,8 +1030,12 @@ crossings at the centre of the spine.
 The tree must hold every port register within the skew window that sign-off
 timing states for ASAP7 (5% of the period, 47 ps, or 30 ps). The tree is built
 to the tighter 30 ps, at every corner. Clock-pin slew at the typical corner must
-stay within 60 ps, the sign-off limit for ASAP7, and the tree is built to meet
-it at the slow corner.
+stay within 60 ps, the sign-off limit for ASAP7. The tree is not built to that
+limit at the slow corner, and the SDC sets no clock-path transition limit. In
+the final layout the largest clock-pin slew of the top is 47.7 ps at TT and
+64.0 ps at SS (``u_result_queue7.head[3]``), and that of the slices 49.4 ps at
+SS, as measured in tile sign-off run 2026-12-26 keys a and by
+``make check-clock-tree`` in the same ``make signoff``.
 
 SLVT cells may make up at most 35% of the cells at each level. LVT is
 unrestricted.

@@ -393,13 +393,24 @@ route of the placed design. Area is that of the placed cells and macros.
      - 334 edges, 334 tracks
      - 0
      - 14,313 of top cells
+   * - 2026-12-26 keys a
+     - Release 1.3's tile (eco g) with the word count of ``KEYS`` patched in
+       (commit ``01441dc``)
+     - routed
+     - +10.7
+     - 0
+     - +9.7
+     - incremental
+     - 0
+     - 14,430 of top cells
 
 Run 2026-12-25 slice f is the slice's current layout, and 2026-12-23 c its
 floorplan. Run 2026-12-25 tile h is Release 1.2's tile, and the tile of
 Release 1.3 is that layout with the link stall counters patched in by the
 engineering change, whose runs 2026-12-25 eco a to g are recorded in *Link
-stall counters as an engineering change*; run eco g is the tile's current
-layout. The runs of 2026-12-25 from
+stall counters as an engineering change*. Run 2026-12-26 keys a patches the
+word count of ``KEYS`` into run eco g and is recorded in *KEYS counted at the
+key link, as an engineering change*; it is the tile's current layout. The runs of 2026-12-25 from
 slice a and tile d on are recorded in *Memory clock gating*. Their figures
 come from each run's flow log, kept in the build's log folder, and from its
 final timing report, which the next run overwrote: tile run g's TNS was not
