@@ -812,7 +812,7 @@ Release 1.2, and the slices are Release 1.2's byte for byte. The tile's LEF
 keeps every pin. Its Liberty views change only in the arcs of the paths that
 the patch touched, above all ``ahb_hrdata`` and the setup of ``ahb_haddr``,
 ``ahb_hsize``, ``ahb_htrans``, ``ahb_hsel``, ``ahb_hready``, ``key_valid`` and
-``code_ready``. Take the new views and SDC from the hand-off of Release 1.3.
+``code_ready``.
 
 The build rebuilds Release 1.2's routed tile from the frozen files and checks
 that its DEF is Release 1.2's (sha256 ``bfb85495...``), then runs the
@@ -863,8 +863,8 @@ nets rerouted include the start's nets that the incremental route moved to
 make room. The new flops lengthen top chain 34 by 130 (to 2,727) and chain 39
 by 64 (to 680), and ``make sim-scan-tile`` shifts all 40 chains.
 
-Engineering change of the word count
-------------------------------------
+Engineering change of Release 1.4
+---------------------------------
 
 ``KEYS`` counts the valid words of each beat where ``key_valid`` and
 ``key_ready`` are both high (interface description, *Registers*). The change
@@ -883,7 +883,7 @@ and SDC from the hand-off of this layout.
 
    * - figure
      - Release 1.3
-     - word count
+     - Release 1.4
    * - cells added, removed, moved, resized
      -
      - 53, 25, 0, 6
@@ -906,7 +906,7 @@ and SDC from the hand-off of this layout.
      - 14,427 um2
      - 14,430 um2
 
-The figures of the word count come from tile sign-off run 2026-12-26 keys a
+The figures of Release 1.4 come from tile sign-off run 2026-12-26 keys a
 and its ``make signoff``. The 53 cells are the patch netlist's 30, eight
 buffers that tap the lane valid bits beside their input buffers, and 15
 repair buffers. The 25 removed cells are the gates of the old count, which

@@ -62,8 +62,8 @@ left out before, 264 read for 272 words taken). The change reaches only the
 top's control, so it is made as a second engineering change, on Release 1.3's
 routed tile, with the slices and every other placed cell of the top
 unchanged. The specification gives it under *Engineering change*, the design
-review in row K13, and the integration notes in *Engineering change of the
-word count*.
+review in row K13, and the integration notes in *Engineering change of Release
+1.4*.
 
 The frozen RTL, testbench and flow stay as Release 1.2 left them. `make
 tile-eco` rebuilds Release 1.3's tile from them and `eco/link_stalls.patch`,
