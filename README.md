@@ -51,7 +51,7 @@ typical-only views and are estimates.
 | power at TT on the workload | slice 60 mW, tile 520 mW at most (goals) | slice 54.3 mW; tile 474.4 mW | sign-off `power`, `goals` |
 | power with no keys offered | reported | 48.0 mW at TT, both clocks running (own figure, without the memories' locked budgets) | `make power-idle` |
 | engineering changes | start cells in place, slices unchanged | against Release 1.3's tile: 53 cells added, 25 removed (the old count's gates, listed), none moved, 6 resized, 561 nets rerouted; ports, pins, pin order and outline unchanged; Release 1.3's DEF rebuilt exactly; the slice's layout and views and Release 1.2's DEF and GDS as recorded, 12 of 12 files | sign-off `frozen`, `make tile-eco-keys`, `make check-frozen-files` |
-| sign-off | SIGNOFF PASS at every level | slice PASS (with `--release` too); tile OPEN, only ir on its `tool:` rows (FAIL on them alone with `--release`) | `make signoff`, `signoff run --release` |
+| sign-off | SIGNOFF PASS at every level | slice PASS (with `--release` too); tile OPEN, only ir on its `tool:` rows (FAIL on them alone with `--release`), on Release 1.4 | `make signoff`, `signoff run --release` |
 
 ## Release 1.4
 
@@ -83,7 +83,10 @@ checks pass, `frozen`, `equiv` and `rtl` among them, and only the static IR
 drop (ir) is open, on its two `tool:` rows (see *Open items*); every project
 step passed (35), the new pin-side check among them. The design is therefore
 not signed off at the tile. The record is commit `96eb53a`, which changes no
-input of the layout.
+input of the layout. On that commit `signoff run --release` gives SIGNOFF
+PASS for `dcp_slice` (29 checks, the record among them) and SIGNOFF FAIL for
+`dcp_tile` with 30 checks passed, the record among them, and only ir failed,
+on its two `tool:` rows, since the release bars allow no open item.
 
 | figure | Release 1.3 | Release 1.4 | source |
 |---|---|---|---|
