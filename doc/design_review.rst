@@ -38,11 +38,11 @@ budget that binds, and minor when it changes no result.
        overflows.
    * - R2
      - Uniform keys with ``code_ready`` high. With 4 request entries and 8
-       result entries per slice the tile reaches 5.2 keys per cycle, because
+       result entries per slice the cycle model gives 5.05 keys per cycle, because
        those are the only burst storage at the three-wide points.
      - serious
      - Request FIFOs of 8 and result queues of 16 entries at the three-wide
-       points in the top. The cycle model then gives 6.58.
+       points in the top. The cycle model then gives 6.41.
      - Reference model throughput before RTL freeze. Testbench workload run,
        keys per cycle at 6.0 or more.
    * - R3
@@ -147,7 +147,7 @@ budget that binds, and minor when it changes no result.
        buffers on every macro input, allowed for in the slice's cell count.
      - Sign-off timing of the routed slice at the slow and fast corners.
    * - L2
-     - The table is marked full near 250 to 350 entries a slice, long before a
+     - The table is marked full near 310 to 370 entries a slice, long before a
        column uses 512 codes, so random keys never reach code exhaustion.
      - minor
      - The testbench chooses keys from the hash that fill both ways.

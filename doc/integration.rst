@@ -515,8 +515,9 @@ Resets
      - 8 ``fabric_clk`` cycles
      - The registers return to their reset values. The core takes them with
        the next configuration transfer, within 200 ns, and keeps its tables.
-       ``AUTO_PLAIN`` and the status copies read correct values again within
-       200 ns. The slave stays idle with ``ahb_hreadyout`` high until two
+       ``AUTO_PLAIN`` and the status copies read 0 until the core sends a new
+       copy, within 200 ns of the release while ``core_clk`` runs, or of
+       ``core_clk`` starting again. The slave stays idle with ``ahb_hreadyout`` high until two
        ``fabric_clk`` cycles after the release, and a transfer taken in that
        time completes with wait states.
 

@@ -308,7 +308,8 @@ with OKAY and zero wait states, except after a reset (see *Resets*).
      - RW
      - 0
      - [0] ``CLEAR``: write 1 to start a software clear. Reads 1 until the clear
-       has finished, and 0 within 200 ns after ``key_ready`` rises again.
+       has finished, and 0 within 200 ns after ``key_ready`` rises again, or
+       at once after a fabric reset.
        Writing 0 has no effect.
    * - 0x004
      - ``THRESHOLD``
@@ -386,7 +387,8 @@ state. They are refreshed continuously, each copy at most 200 ns old while
 a read never returns a value that is half old and half new, but two reads can
 come from different copies. A value written to ``THRESHOLD``, ``LIMIT`` or
 ``FORCE_PLAIN`` reaches the slices within 200 ns. A ``CLEAR`` or an
-``AUTO_PLAIN`` write is a command that the core carries out once. A write of the
+``AUTO_PLAIN`` write is a command that the core carries out once (for a core
+reset at its end, see *Resets*). A write of the
 same command made while an earlier one waits to start is merged with it (see
 *Requests that meet*). The counters and the estimates return to 0 on a core
 reset and on a clear. A write to a read-only register completes with OKAY and
@@ -438,8 +440,9 @@ Resets
      - 8 ``fabric_clk`` cycles
      - The registers return to their reset values. The core takes them with the
        next configuration transfer, within 200 ns, and keeps its tables.
-       ``AUTO_PLAIN`` and the status copies read correct values again within
-       200 ns.
+       ``AUTO_PLAIN`` and the status copies read 0 until the core sends a new
+       copy, within 200 ns of the release while ``core_clk`` runs, or of
+       ``core_clk`` starting again.
 
 Both clocks must run during a reset. At power-up both resets must be low
 together, each for at least its minimum time. ``core_clk`` may stop while no
@@ -449,8 +452,11 @@ stages have no reset and keep running during a core reset, so ``pt_out_valid``
 always equals ``pt_in_valid`` of two cycles earlier once the clock has run two
 cycles, and no beat is lost across a core reset.
 
-A command that the core has not finished when ``core_rst_n`` falls is carried
-out after the reset. A fabric reset returns ``CONTROL`` to 0 at once. A clear
+A command that the core has not finished when the reset takes hold, at the
+third ``core_clk`` edge after ``core_rst_n`` falls, is carried out after the
+reset. One that it finishes at the first or second edge after the fall may be
+carried out again as the core starts after the reset, before ``key_ready``
+rises. A fabric reset returns ``CONTROL`` to 0 at once. A clear
 that the core has taken still runs to its end (``STATUS.CLEAR_BUSY`` shows
 it). A command written meanwhile is merged into it if it is written at least
 10 ns before ``key_ready`` rises at that end, and is otherwise carried out after

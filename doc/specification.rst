@@ -230,9 +230,9 @@ Cuckoo read
 ~~~~~~~~~~~
 
 The cuckoo read is one cycle, because the next eviction step depends on it. The
-SRAM access, the bank select and all the compares land in I2. The queue and
-stash compares start from flops at the edge, so only the two way compares wait
-for the SRAM. The I2 budget at the slow corner is an estimate, because it rests
+SRAM access, the bank select and all the compares land in I2. The queue,
+engine-entry and stash compares start from flops at the edge, so only the two
+way compares wait for the SRAM. The I2 budget at the slow corner is an estimate, because it rests
 on the typical-only SRAM view.
 
 .. list-table::
@@ -252,14 +252,17 @@ on the typical-only SRAM view.
 Eviction
 ~~~~~~~~
 
-The eviction queue holds new entries and entries being moved. Its head carries a
-target way and a kick count. A new entry is placed first in way 0 with a count
-of 0 kicks, and each displaced occupant is placed in its other way with one kick
-more. When the target slot is empty (its valid flop is clear), the head is
-written and popped. Otherwise the slot is read, and in the cycle that the head
-is written, the old occupant replaces the head with the other way as its target.
-An entry is always in the table, the queue or the stash, which is why every
-lookup compares all three.
+The eviction queue holds new entries, each with its tag, its code and its way-0
+index. The engine pops the head into its entry register when it is idle or has
+just finished an entry. The entry register carries a target way and a kick
+count: a new entry is placed first in way 0 with a count of 0 kicks, and each
+displaced occupant is placed in its other way with one kick more. When the
+target slot is empty (its valid flop is clear), the entry is written and the
+engine is done with it. Otherwise the slot is read, and in the cycle that the
+entry is written, the old occupant replaces it in the entry register with the
+other way as its target. An entry is always in the table, the queue, the
+engine's entry register or the stash, which is why every lookup compares all
+four.
 
 Lookups have priority on the single-port banks. An eviction step uses a bank
 only in a cycle when no lookup needs it. Under full load it finds the bank free
@@ -278,8 +281,10 @@ about 60% of the time, and this sets the insert stall rate.
        stops. Later misses are returned plain. Entries in the table, queue and
        stash are still found.
    * - table marked full
-     - Expected at about 300 to 420 entries a slice on random keys, not far
-       above half load, because each bucket holds one entry.
+     - Expected at about 310 to 370 entries a slice on random keys (5% to 95%
+       of 1,000 tables of the insertion model ``scripts/models/cuckoo_fill.py``,
+       median 344), about two thirds of the 512 buckets, because each bucket
+       holds one entry.
    * - code exhaustion
      - Local codes of a column in a slice run from 0 to 511. The 513th new key of
        one column in one slice is returned plain. Random keys mark the table full
@@ -325,11 +330,12 @@ two-entry skid register, so ``code_ready`` is read by flops only.
      -
 
 A cycle model of this structure on uniformly hashed keys, with ``code_ready``
-high and before insert stalls, gives 6.58 keys per cycle. The requirement is
-6.0. With 4 request entries and 8 result entries the same model gives 5.2, so
-the burst storage is placed at the three-wide points. The testbench's reference
-model checks this figure before the RTL is frozen, and the testbench's workload
-run measures it on the RTL (``FIGURE keys_per_cycle``).
+high and before insert stalls, gives 6.41 keys per cycle over 200,000 cycles.
+The requirement is 6.0. With 4 request entries and 8 result entries the same
+model gives 5.05, so the burst storage is placed at the three-wide points. The
+model is the bench ``tb/dcp_cycle_model_tb.sv``, which the simulator runs by
+hand (no make target runs it) and which fails below 6.0; the testbench's
+workload run measures the rate on the RTL (``FIGURE keys_per_cycle``).
 
 The requirement of 6.0 holds once no miss inserts, with the working set held or
 every table full. While the tables fill, insert stalls lower the rate, and
@@ -560,7 +566,8 @@ Limits
      - The drain waits, and the clear does not finish until the code link
        moves.
    * - column switched to plain
-     - Applied at I3. Keys already past I3 keep their kind. The column's
+     - Sampled as a key leaves I2, where the filter takes the threshold. Keys
+       already in I3 or later keep their kind. The column's
        entries stay in the tables and are found again after it returns to
        dictionary mode.
    * - column returned to dictionary mode

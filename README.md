@@ -55,15 +55,14 @@ typical-only views and are estimates.
 
 ## Release 1.4
 
-Release 1.4 is commit `01441dc`. `KEYS` now counts the valid words of each
-beat where `key_valid` and `key_ready` are both high, so a beat that waits in
-the key input register while the code link stands still is counted (it was
-left out before, 264 read for 272 words taken). The change reaches only the
-top's control, so it is made as a second engineering change, on Release 1.3's
-routed tile, with the slices and every other placed cell of the top
-unchanged. The specification gives it under *Engineering change*, the design
-review in row K13, and the integration notes in *Engineering change of Release
-1.4*.
+Release 1.4 is commit `01441dc`. `KEYS` counts the valid words of each beat
+where `key_valid` and `key_ready` are both high, so a beat that waits in the
+key input register while the code link stands still is counted. The change
+reaches only the top's control, so it is made as a second engineering change,
+on Release 1.3's routed tile, with the slices and every other placed cell of
+the top unchanged. The specification gives it under *Engineering change*, the
+design review in row K13, and the integration notes in *Engineering change of
+Release 1.4*.
 
 The frozen RTL, testbench and flow stay as Release 1.2 left them. `make
 tile-eco` rebuilds Release 1.3's tile from them and `eco/link_stalls.patch`,
@@ -200,18 +199,6 @@ also stands in `signoff/pending` with its reason.
   (`make slice-equiv`, in CI), which covers the slice's three points; no such
   job runs on the tile, where sign-off's `equiv` against the changed RTL
   synthesized afresh passes.
-- These statements of the documents were found untrue or incomplete against
-  the RTL and are not yet changed: the specification's cycle-model figures
-  (6.58, and 5.2 with 4 or 8 entries) where the cycle model now gives 6.41
-  and 5.05, as does the design review; the design review's 250 to 350 entries
-  at which a table is marked full (the specification says 300 to 420); the
-  specification's *Eviction* on what the queue entries hold and when the head
-  is popped, and that the engine's entry register is compared too; the
-  *Limits* table's "applied at I3" for a plain switch, sampled in I2; a
-  command that the core finished within about two core cycles before
-  `core_rst_n` falls can be carried out again after it; CONTROL can read 0
-  early after a fabric reset while a command runs; and with `core_clk`
-  stopped after a fabric reset, the copies read 0 until it runs again.
 - One slice mutant (a kick counter that counts in another order) changes no
   output of the cuckoo table, since the count still reaches its limit after
   32 kicks; the unit testbench catches it only through the engine's internal
@@ -239,6 +226,7 @@ also stands in `signoff/pending` with its reason.
 | `tests/unit` | unit testbenches of the cuckoo table, the sketch, the slice and the top |
 | `tests/idle` | the idle run of the routed tile and its power analysis |
 | `tests/formal` | the proofs of the tile's two surviving mutants |
+| `scripts` | the project's own checks, the hand-off assembly, the bump sources of the IR check, and the insertion model of the cuckoo table (`scripts/models/cuckoo_fill.py`, which gives the specification's fill figure) |
 | `constraints` | SDC by level and mode (`func`, `shift`) and for the flow |
 | `flow` | flow settings and hook scripts for both levels |
 | `signoff` | sign-off configuration, the locked limits and the pending list |
