@@ -456,12 +456,11 @@ A command that the core has not finished when the reset takes hold, at the
 third ``core_clk`` edge after ``core_rst_n`` falls, is carried out after the
 reset. One that it finishes at the first or second edge after the fall may be
 carried out again as the core starts after the reset, before ``key_ready``
-rises. A fabric reset returns ``CONTROL`` to 0 at once. A clear
-that the core has taken still runs to its end (``STATUS.CLEAR_BUSY`` shows
-it). A command written meanwhile is merged into it if it is written at least
-10 ns before ``key_ready`` rises at that end, and is otherwise carried out after
-it. A command still crossing when ``fabric_rst_n`` falls is carried out at most
-once.
+rises. A clear that the core has taken still runs to its end after a fabric
+reset (``STATUS.CLEAR_BUSY`` shows it, not ``CONTROL``). A command written
+meanwhile is merged into it if it is written at least 10 ns before
+``key_ready`` rises at that end, and is otherwise carried out after it. A
+command still crossing when ``fabric_rst_n`` falls is carried out at most once.
 
 While ``fabric_rst_n`` is low, and until its synchronised copy is released two
 ``fabric_clk`` cycles later, the slave is idle with ``ahb_hreadyout`` high. A
