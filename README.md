@@ -141,8 +141,12 @@ also stands in `signoff/pending` with its reason.
   hardened slice's whole current at one node at the slice's centre, from
   which it runs along the slice's 0.12 um M5 pin straps, and reads 2.22% on
   VDD and 2.01% on VSS there, against the top's 2.0%. Command version 1.6d,
-  run again in the `make signoff` of Release 1.4, still does so (its voltage
-  file lists one M1 node for each slice). No grid that a design can build is
+  run again in the `make signoff` of Release 1.4 and on 2026-12-26 (`--only
+  power,ir` on Release 1.4's layout, after a whole slice run with SIGNOFF
+  PASS), still does so (its voltage file lists one M1 node for each slice).
+  Without a whole slice run beside it, the same command gives each slice 0 W
+  and passes: the tile's power read 39.7 mW and ir 0.52% after only a partial
+  slice run, so the tile's power and ir are judged only in whole runs. No grid that a design can build is
   so, so the item is pending as a fault of the command (`tool:`), and
   `signoff run --release` of the tile fails on it. The project's check with
   each slice's current spread over its straps by the slice's own current map
